@@ -474,11 +474,15 @@ symbol_store    2,434 um2     4,494 um2 (16)  46%    189.8 x 79.4 um 193.9 x 83.
 - The lower half sets H. It holds the 16.2 um south strip, the taller of the
   store (83.7 um) and a check processor (86.4 um, both outlines with their
   own edge margins), and the 11.88 um north strip between CP2 and CP3 and the
-  notch, so H / 2 = 114.48 um and the box is 457.9 x 229.0 um (104,850 um2
-  of box, 78,640 um2 of L). The upper half
+  notch, so H / 2 = 114.48 um and the box is 457.92 x 228.96 um. The upper half
   needs only a check processor and the main channel, and the width needs the
   west strip, the store or two processors, and three channels, both well
   inside.
+- The die outline follows from these sizes. With the origin at the
+  southwest corner, the L runs through (0, 0), (457.92, 0), (457.92, 114.48),
+  (228.96, 114.48), (228.96, 228.96) and (0, 228.96). The notch is the box
+  from (228.96, 114.48) to (457.92, 228.96). The bounding box is
+  104,845 um2 and the L itself 78,634 um2.
 - Channels between partitions are 11.88 um, within the 12 um limit. At 70%
   use of the horizontal tracks on M2, M4 and M6 (27.8, 20.8 and 15.6 a um) a
   channel carries about 530 wires, against about 180 (lanes, commands, fix
