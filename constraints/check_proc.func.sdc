@@ -29,30 +29,32 @@ set_load 10 [all_outputs]
 # Every partition port is registered inside. An input may take 100 ps of the
 # cycle inside and an output 250 ps, so the outside delays are 809 and 659 ps
 # from the mean clock arrival.
-# Every port faces a port register of the other side, whose clock to
-# output is at least 27 ps at FF. So an input may change 15 ps after the
-# mean arrival at the earliest, and an output holds for 15 ps.
+# Every output must hold for 40 ps after the mean arrival, which its port
+# register and output buffer give at FF (clock to output 27 ps and more), so
+# an input may change 40 ps after the mean arrival at the earliest. At 15 ps
+# each, the inputs took two or three hold buffers that cost 55 to 100 ps of
+# their setup at SS.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 
 # RESET AND CONFIGURATION
 set setup_inputs [get_ports {rst_n cfg_threshold* cfg_erase}]
 set_input_delay {*}$core_clock -max 809 $setup_inputs
-set_input_delay {*}$core_clock -min 15 $setup_inputs
+set_input_delay {*}$core_clock -min 40 $setup_inputs
 
 # COMMANDS AND LANES
 set lane_inputs [get_ports {cmd_valid cmd_kind cmd_index* cmd_group* lane_valid lane_data*}]
 set_input_delay {*}$core_clock -max 809 $lane_inputs
-set_input_delay {*}$core_clock -min 15 $lane_inputs
+set_input_delay {*}$core_clock -min 40 $lane_inputs
 
 # CORRECTIONS AND STATUS
 set result_outputs [get_ports {fix_valid* fix_bank* fix_word* fix_mask* fix_data*
   sts_valid sts_fail sts_clean sts_count* sts_strong}]
 set_output_delay {*}$core_clock -max 659 $result_outputs
-set_output_delay {*}$core_clock -min -15 $result_outputs
+set_output_delay {*}$core_clock -min -40 $result_outputs
 
 # SCAN CHAINS
 set_input_delay {*}$core_clock -max 809 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 15 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 40 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 659 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min -15 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min -40 [get_ports scan_out*]

@@ -519,6 +519,14 @@ keeps 125 ps for its buffer and pin. The top's 532 ps carries about 300 um of
 repeated wire, which covers the longest boundary path, from the store's east
 pins to CP3's south pins.
 
+Hold across a partition's edge is budgeted the same way. A partition output
+must not change until 40 ps after the mean clock arrival, and a partition
+input may change 40 ps after it at the earliest. The port register's clock to
+output (27 ps at FF) and the output buffer give the 40 ps. With 15 ps on
+both sides, as first planned, the input registers needed two or three hold
+buffers each, which cost 55 to 100 ps of setup at SS inside the 100 ps that
+an input keeps.
+
 Power grid
 ~~~~~~~~~~
 

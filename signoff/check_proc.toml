@@ -33,14 +33,14 @@ reason = "flops are swapped for scan flops and stitched into chains after synthe
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.809]
-output_ns = [-0.015, 0.659]
+input_ns = [0.040, 0.809]
+output_ns = [-0.040, 0.659]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.015, 9.9]
-output_ns = [-0.015, 9.75]
+input_ns = [0.040, 9.9]
+output_ns = [-0.040, 9.75]
 
 [[timing.port]]
 name = "*"
