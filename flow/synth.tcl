@@ -68,7 +68,6 @@ dfflibmap {*}$flop_liberty_args {*}$dont_use_args
 opt
 setundef -zero
 abc -D $synth_delay_target_ps {*}$liberty_args {*}$dont_use_args
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high_cell H -locell {*}$tie_low_cell L
 insbuf -buf {*}$buffer_cell A Y
