@@ -76,7 +76,8 @@
       "+test=backpressure",
       "+test=overflow",
       "+test=reset_core",
-      "+test=reset_ctrl"
+      "+test=reset_ctrl",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",

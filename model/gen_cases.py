@@ -503,6 +503,20 @@ def case_guard():
     return description, control, frames
 
 
+# The bench sends this frame many times over, so it must decode quickly.
+def case_wrap():
+    control = Control(early=True, erase=True, threshold=3)
+    values = np.zeros((SIDE, SIDE, DEPTH), dtype=np.uint8)
+    reliability = np.zeros((SIDE, SIDE, DEPTH), dtype=np.uint8)
+    description = [
+        "One frame with rd_last on its first beat and every symbol 0 at reliability 0, so it is",
+        "clean after two half-iterations and reported failed with STATUS.CUT. The bench sends it",
+        "258 times without reading STATUS, so FRAMES and FAILS carry out of their low byte and",
+        "SEQUENCE wraps.",
+    ]
+    return description, control, [(values, reliability, ("early", 1))]
+
+
 # STREAM AND FILES
 
 def stream(frames):
@@ -574,6 +588,7 @@ BUILDERS = {
     "guard": case_guard,
     "no_erase": case_no_erase,
     "threshold_max": case_threshold_max,
+    "wrap": case_wrap,
 }
 
 

@@ -569,6 +569,7 @@ module gldpc_decoder_tb;
   int     output_end;
   int     output_ready_limit;
   bit     output_random;
+  int     output_repeat;               // expected beats repeat with this period; 0 for none
   longint tlast_cycle [STATUS_DEPTH];
 
   initial begin
@@ -576,6 +577,7 @@ module gldpc_decoder_tb;
     output_end = 0;
     output_ready_limit = 0;
     output_random = 0;
+    output_repeat = 0;
     m_axis_tready = 0;
     forever begin
       @(posedge clk);
@@ -599,7 +601,7 @@ module gldpc_decoder_tb;
                      output_next, m_axis_tlast, m_axis_tuser, m_axis_tdata));
     end
     else begin
-      expected = output_beats[output_next];
+      expected = output_beats[output_repeat > 0 ? output_next % output_repeat : output_next];
       if ({m_axis_tlast, m_axis_tuser, m_axis_tdata} !== expected)
         fail($sformatf("frame %0d beat %0d: got last %b user %b data %016h, expected last %b user %b data %016h",
                        frame, beat, m_axis_tlast, m_axis_tuser, m_axis_tdata,
@@ -764,9 +766,10 @@ module gldpc_decoder_tb;
 
   // FRAME STATUS
   task automatic check_status(int frame, logic [31:0] data);
-    logic [31:0] expected;
+    compare_status(frame, data, status_words[frame]);
+  endtask
 
-    expected = status_words[frame];
+  task automatic compare_status(int frame, logic [31:0] data, logic [31:0] expected);
     if (data !== expected)
       fail($sformatf("frame %0d STATUS %08h (failed %b cut %b halves %0d corrected %0d failing %0d sequence %0d), expected %08h (failed %b cut %b halves %0d corrected %0d failing %0d sequence %0d)",
                      frame, data, data[30], data[29], data[27:24], data[23:16], data[15:8], data[7:0],
@@ -1078,6 +1081,42 @@ module gldpc_decoder_tb;
     end
   endtask
 
+  // SEQUENCE AND COUNTER WRAP
+  // The wrap case's one frame is sent over and over with no STATUS read, so
+  // FRAMES and FAILS pass 255 and SEQUENCE wraps. The copies are clean after
+  // two half-iterations, and the drain paces them at about 460 core cycles.
+  localparam int WRAP_FRAMES = 258;
+
+  task automatic test_wrap();
+    logic [31:0] data;
+
+    if (case_frames != 1 || case_input_beats != 1 || case_output_beats != FRAME_OUTPUT_BEATS)
+      fail($sformatf("wrap case has %0d frames of %0d input beats; one frame of one beat is needed",
+                     case_frames, case_input_beats));
+    if (errors != 0)
+      finish_run();
+    for (int frame = 1; frame < WRAP_FRAMES; frame++)
+      input_beats[frame] = input_beats[0];
+    output_repeat = FRAME_OUTPUT_BEATS;
+    cycle_limit = core_cycle + 40000 + 600 * WRAP_FRAMES;
+
+    reset_both();
+    configure();
+    core_point(1);
+    start_output(0, WRAP_FRAMES * FRAME_OUTPUT_BEATS, NO_LIMIT, 0);
+    start_input(0, WRAP_FRAMES, 0);
+    wait_streams();
+
+    read_expect(ADDRESS_QUEUE, 32'h4 | QUEUE_OVERFLOW, "QUEUE after the wrap frames");
+    check_totals(WRAP_FRAMES, WRAP_FRAMES * case_fails, WRAP_FRAMES * case_corrections, 1);
+    for (int frame = WRAP_FRAMES - 4; frame < WRAP_FRAMES; frame++) begin
+      read_value(ADDRESS_STATUS, data);
+      compare_status(frame, data, {status_words[0][31:8], 8'(frame)});
+    end
+    read_expect(ADDRESS_STATUS, 32'h0, "STATUS once the newest four were read");
+    read_expect(ADDRESS_QUEUE, QUEUE_OVERFLOW, "QUEUE once emptied, OVERFLOW still set");
+  endtask
+
   // CORE RESET
   // The stepped resets land every 16 core cycles over a whole half-iteration,
   // starting well after the frame's first read.
@@ -1237,6 +1276,71 @@ module gldpc_decoder_tb;
     join
     check_totals(1, failed_frames(0, 1), 0, 0);
     check_drained();
+
+    test_mode_release();
+  endtask
+
+  // TEST MODE
+  // In test mode the reset synchronizers pass the pins straight through, so
+  // both domains leave reset sooner than in functional mode.
+  task automatic test_mode_release();
+    int functional_core;
+    int functional_ctrl;
+    int test_core;
+    int test_ctrl;
+
+    release_cycles(0, functional_core, functional_ctrl);
+    release_cycles(1, test_core, test_ctrl);
+    $display("bench: cycles from reset release to rd_ready and s_axil_arready: %0d and %0d, in test mode %0d and %0d",
+             functional_core, functional_ctrl, test_core, test_ctrl);
+    if (test_core >= functional_core || test_ctrl >= functional_ctrl)
+      fail("test mode does not shorten the release of either reset");
+
+    core_point(1);
+    rst_n = 0;
+    ctrl_rst_n = 0;
+    test_mode = 0;
+    reset_both();
+    read_expect(ADDRESS_ID, ID_VALUE, "ID after leaving test mode");
+    check_drained();
+  endtask
+
+  task automatic release_cycles(input bit mode, output int core_cycles, output int ctrl_cycles);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+
+    core_point(1);
+    rst_n = 0;
+    ctrl_rst_n = 0;
+    test_mode = mode;
+    core_cycles = 0;
+    ctrl_cycles = 0;
+    fork
+      begin
+        repeat (2) @(posedge ctrl_clk);
+        axil_read(ADDRESS_ID, data, response, answered);
+      end
+      begin
+        repeat (6) @(posedge ctrl_clk);
+        #(offset_ns);
+        rst_n = 1;
+        ctrl_rst_n = 1;
+        fork
+          do begin
+            @(posedge clk);
+            core_cycles++;
+          end while (!rd_ready && core_cycles < 100);
+          do begin
+            @(posedge ctrl_clk);
+            ctrl_cycles++;
+          end while (!s_axil_arready && ctrl_cycles < 100);
+        join
+      end
+    join
+    if (!answered || response != OKAY || data != ID_VALUE)
+      fail($sformatf("ID read across a reset release, test_mode %b: answered %b, response %0d, data %08h",
+                     mode, answered, response, data));
   endtask
 
   // CONTROL RESET
@@ -1346,6 +1450,82 @@ module gldpc_decoder_tb;
     read_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after the second control reset");
     check_totals(case_frames, case_fails, case_corrections, 1);
     check_drained();
+
+    reset_inside_core_reset();
+    core_reset_inside_reset();
+  endtask
+
+  // A read waits from the first control cycle after ctrl_rst_n rises, while
+  // the core is still in reset, and must not be taken before the core is out.
+  task automatic reset_inside_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    realtime answered_at;
+    realtime core_released_at;
+
+    core_point(1);
+    rst_n = 0;
+    repeat (4) @(posedge ctrl_clk);
+    #(offset_ns);
+    ctrl_rst_n = 0;
+    fork
+      begin
+        repeat (2) @(posedge ctrl_clk);
+        axil_read(ADDRESS_ID, data, response, answered);
+        answered_at = $realtime;
+      end
+      begin
+        repeat (6) @(posedge ctrl_clk);
+        #(offset_ns);
+        ctrl_rst_n = 1;
+        repeat (16) @(posedge ctrl_clk);
+        #(offset_ns);
+        rst_n = 1;
+        core_released_at = $realtime;
+      end
+    join
+    if (!answered || response != OKAY || data != ID_VALUE || answered_at < core_released_at)
+      fail($sformatf("ID read from the end of a control reset inside a core reset: answered %b at %0t, response %0d, data %08h; core released at %0t",
+                     answered, answered_at, response, data, core_released_at));
+
+    read_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after a control reset inside a core reset");
+    read_expect(ADDRESS_FRAMES, 32'h0, "FRAMES after a control reset inside a core reset");
+    write_okay(ADDRESS_PERF, 32'h0, 4'b1111);
+    read_expect(ADDRESS_PERF, 32'h0, "PERF after a control reset inside a core reset");
+    check_drained();
+  endtask
+
+  // Frame 1 is sent from the first core cycle after rst_n rises, and the
+  // control domain stays in reset until the frame has started to decode, so it
+  // decodes with the reset CTRL as the first frame after reset.
+  task automatic core_reset_inside_reset();
+    logic [31:0] data;
+
+    core_point(1);
+    ctrl_rst_n = 0;
+    repeat (2) @(posedge ctrl_clk);
+    #(offset_ns);
+    rst_n = 0;
+    start_output(FRAME_OUTPUT_BEATS, 2 * FRAME_OUTPUT_BEATS, NO_LIMIT, 0);
+    start_input(FRAME_INPUT_BEATS, 2 * FRAME_INPUT_BEATS, 0);
+    repeat (6) @(posedge ctrl_clk);
+    #(offset_ns);
+    rst_n = 1;
+    repeat (200) @(posedge ctrl_clk);
+    #(offset_ns);
+    ctrl_rst_n = 1;
+
+    data = '0;
+    while (!data[31]) begin
+      repeat (4) @(posedge ctrl_clk);
+      read_value(ADDRESS_STATUS, data);
+    end
+    compare_status(1, data, {status_words[1][31:8], 8'h00});
+    wait_streams();
+    read_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after a core reset inside a control reset");
+    check_totals(1, 32'(status_words[1][30]), 0, 0);
+    check_drained();
   endtask
 
   // SEQUENCE
@@ -1416,6 +1596,7 @@ module gldpc_decoder_tb;
         run_case(1);
       end
       "overflow": test_overflow();
+      "wrap": test_wrap();
       "reset_core": test_reset_core();
       "reset_ctrl": test_reset_ctrl();
       default: fail($sformatf("unknown test %s", test_name));
