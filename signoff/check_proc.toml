@@ -46,3 +46,9 @@ output_ns = [-0.040, 9.75]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# COVERAGE
+[[coverage.exclude]]
+module = "cp_commit"
+text = ["next_roots = (roots_sum > 4'd7)"]
+reason = "a component's locator never has more than seven roots among its 144 positions: L reaches 8 only when every discrepancy before the last is zero, and the locator is then the erasure locator times 1 + Delta x^(8 - f), which has at most six roots there; every other locator has degree 7 or less"
