@@ -34,10 +34,11 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_wire_layer M5
 # The top's registers lie along the L's strips and channels, 450 um end to
-# end. Larger clusters with repeaters every 60 um took the middle 80% of
-# their arrivals from 46 to 39 ps and the median from 404 to 373 ps.
-set cts_cluster_size 30
-set cts_cluster_diameter_um 60
+# end, with repeaters every 60 um. Leaf clusters of 30 sinks over 60 um gave
+# leaf buffers of 80 to 100 ps at SS, and setup -190 ps after repair on the
+# partitions' placed views. Clusters of 20 over 40 um gave -42 ps there.
+set cts_cluster_size 20
+set cts_cluster_diameter_um 40
 set cts_buffer_distance_um 60
 set cts_clock_ndr root_only
 
