@@ -37,7 +37,7 @@ hierarchy -check -top $level
 # BLACK BOXES
 # The partitions are hardened with their default parameters and the top
 # overrides none, so their instances carry no parameters into the netlist.
-# Their ports are split into bits, as the partitions' timing models name them.
+# They keep their bus ports, which their timing models and the RTL share.
 foreach module $black_boxes {
   set unset_args {}
   foreach {match name} [regexp -all -inline {parameter \\(\S+)} [tee -q -s result.string dump t:$module]] {
@@ -48,9 +48,6 @@ foreach module $black_boxes {
   if {[llength $unset_args] > 0} {
     setparam {*}$unset_args t:$module
   }
-  setattr -mod -unset blackbox =$module
-  splitnets -ports =$module
-  setattr -mod -set blackbox 1 =$module
 }
 
 # GENERIC SYNTHESIS
