@@ -25,6 +25,11 @@ gldpc_decoder   place       +65.3       0            -          -         -     
 gldpc_decoder   place       +43.3       0            -          -         -      1,594      placement_top.rst
 symbol_store    cts         -98.1       -20,079      +0.1       -         -      -          route_symbol_store_first.rst
 symbol_store    route       -           -            -          >0        -      -          route_symbol_store_first.rst
+check_proc      cts         -52.1       -3,466       +4.6       -         -      3,247      partition_hold_budget.rst
+symbol_store    cts         -103.8      -20,102      +1.3       -         -      3,320      partition_hold_budget.rst
+check_proc      cts         -20.9       -21          +4.6       -         -      3,236      partition_hold_budget.rst
+symbol_store    cts         -39.2       -5,978       +1.3       -         -      3,286      partition_hold_budget.rst
+check_proc      finish      +2.8        0            +0.5       0         0      3,243      signoff_check_proc.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's figures rest on the partitions' placed views, whose clock
