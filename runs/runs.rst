@@ -30,6 +30,7 @@ symbol_store    cts         -103.8      -20,102      +1.3       -         -     
 check_proc      cts         -20.9       -21          +4.6       -         -      3,236      partition_hold_budget.rst
 symbol_store    cts         -39.2       -5,978       +1.3       -         -      3,286      partition_hold_budget.rst
 check_proc      finish      +2.8        0            +0.5       0         0      3,243      signoff_check_proc.rst
+symbol_store    finish      -77.0       -16,516      +0.6       0         0      3,424      signoff_symbol_store.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's figures rest on the partitions' placed views, whose clock
