@@ -541,4 +541,8 @@ Power grid
 RTL freeze
 ----------
 
-Not declared yet.
+The RTL is frozen as of commit da2535e, the last change to ``rtl/`` and
+``sim/``. Every level was synthesized, placed, routed and signed off from
+that RTL. From here an RTL change needs a reason from a report, a review or
+a failing test, and revision B's two changes are made as ECOs on the frozen
+netlists, with their RTL as patches beside them.
