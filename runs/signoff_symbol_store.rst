@@ -40,6 +40,12 @@ takes a different reference register than the flow, whose late arrival is
 30 ps later at SS, which is the gap between the flow's -77 ps and
 sign-off's -107 ps.
 
+A tree with leaf clusters of 12 sinks within 20 um and repeaters every
+40 um, in place of 20, 40 and 60, was tried at the tree stage alone to make
+the port registers' branch cell-heavy. It gave the same setup WNS after
+repair (-39.0 ps) with a larger TNS (-9,460 ps against -5,978 ps) and
+latencies 15 ps longer, so it was not kept.
+
 An ECO that took the surplus buffers off by slack (247 of them) failed in
 its incremental global route (GRT-0703 after reading the routed database)
 and was not kept. The next pass needs the store's port registers on a
