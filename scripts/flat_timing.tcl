@@ -220,7 +220,9 @@ foreach mode $modes {
     fail "$sdc_dir/$top.$mode.sdc does not exist"
   }
   file delete $out_dir/$mode.result
-  set channel [open "|env FLAT_MODE=$mode [info nameofexecutable] -no_init -no_splash -threads 2 -exit [info script] 2>@1"]
+  # Each mode is timed in OpenSTA itself, which links a netlist without a
+  # technology; OpenROAD stops there with ORD-2010.
+  set channel [open "|env FLAT_MODE=$mode sta -no_init -no_splash -threads 2 -exit [info script] 2>@1"]
   set log [open $out_dir/$mode.log w]
   fcopy $channel $log -command session_done
   incr running
