@@ -1,0 +1,52 @@
+Top level, first pass through routing
+=====================================
+
+The top was built on the partitions' routed views: check_proc's, which
+passed sign-off, and the store's, which misses setup on its inputs.
+
+=============================  ==========  ===========  =========  =========
+Stage                          Setup SS    Setup TNS    Hold FF    Overflow
+=============================  ==========  ===========  =========  =========
+after the tree, repaired       -51.9 ps    -1,174 ps    -1.3 ps    -
+global route, before repair    -162.6 ps   -1,596 ps    -55.7 ps   0
+global route, repaired         -79.2 ps    -1,297 ps    +4.7 ps    0
+=============================  ==========  ===========  =========  =========
+
+Global routing used 6.7% of the resources with no overflow on any layer.
+The worst paths after the tree start at m_axis_tready and rd_valid, whose
+registers took chains of hold buffers, since a top input may change at the
+clock edge (minimum delay 0) and the top's port registers spread over
+103 ps at SS (364 to 467 ps of insertion)::
+
+    m_axis_tready  u_output_stage.beat_select[10]_reg   -51.9 ps
+    m_axis_tready  u_output_stage.u_data_gate.u_icg     -51.2 ps
+    rd_valid       u_input_stage.cut_flags[3]_reg       -47.4 ps
+
+The spread comes from the clock gates: the output stage's row buffers sit
+behind 34 gates and arrive about 100 ps after the free registers, and the
+tree builder's delay buffers balance the two only coarsely. On the
+partitions' placed views, leaf clusters of 20 sinks within 40 um had taken
+setup after the tree from -190 ps to -42 ps, against 30 within 60 um.
+
+Detailed routing did not finish in this pass. It left 5,094 violations
+after its first iteration (27 minutes on six threads), 666 after the
+second and 32 after the fourth, and then held at 25 to 26 from the sixth
+on. Every second iteration works on the stubborn tiles and takes six
+minutes, so the 64 iterations that the settings allow would take about
+three hours more. No routed database, GDS or whole sign-off run exists
+for the top yet. The next pass caps the top's iterations and clears the
+last violations by an ECO on the routed database, after reading where
+they lie.
+
+The project's own checks on the top's clock-tree database with the routed
+partitions (so the top's figures are estimates):
+
+- Flat timing, functional mode: setup -24.4 ps at SS, hold -51.8 ps at FF
+  (TNS -10,068 ps), the worst hold across a partition edge -29.4 ps at the
+  store's ld_ inputs. Shift mode: hold -51.8 ps at FF. Each check
+  processor's register-file write data misses hold by 30.5 ps in the flat
+  run, where the block alone passes with +0.5 ps.
+- Targets: 121,414 placed cells (+2.0% on 119,000), SLVT 0% at every level,
+  nothing above M7 at the top. The partitions' port registers arrive 23 to
+  34 ps (check processors) and 65 ps (store) after the top's facing
+  registers at SS, against the 30 ps that the script allows.

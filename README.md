@@ -11,10 +11,14 @@ times, symbol_store) in ASAP7.
 
 ![Top level after placement](doc/layout.png)
 
-The design is **not signed off**. Every level is synthesized and placed at
-1.1 GHz, check_proc is routed to GDS, and no level has passed a whole
-`signoff run` yet. The figures below come from commit 79b1285 and the runs
-in `runs/` (the table is `runs/runs.rst`).
+The design is **not signed off**. check_proc passes a whole `signoff run`
+(SIGNOFF PASS). The symbol store is routed to GDS and misses three checks.
+The top is placed, has its clock tree and is globally routed, but its
+detailed routing did not finish in this pass, so it has no whole sign-off
+run yet. The RTL is frozen as of commit da2535e. The figures below come
+from the runs in `runs/` (table in `runs/runs.rst`), made with the RTL,
+constraints and flow of commit f2a05cc, and the sign-off runs recorded in
+`runs/signoff.csv`.
 
 ## Targets and results
 
@@ -23,25 +27,30 @@ in `runs/` (the table is `runs/runs.rst`).
 | Frame, three iterations, sustained | 900 cycles | 889 | bench workload run |
 | Iteration | 300 cycles | 296 | bench workload run |
 | Landing, first read to last correction | 80 cycles | 72 | bench workload run |
-| Setup at SS, check_proc | 0 ps | +11.3 placed, -30.5 routed | `runs/routed_check_proc.rst` |
-| Setup at SS, symbol_store | 0 ps | +10.6 placed | `runs/placement_closure.rst` |
-| Setup at SS, gldpc_decoder | 0 ps | +43.3 placed (estimate on placed views) | `runs/placement_top.rst` |
-| Hold at FF, check_proc | 0 ps | +5.3 routed | `runs/routed_check_proc.rst` |
-| SLVT share per level | 28% | 0% at every level | placement reports |
+| Setup at SS, check_proc | 0 ps | +4.8 (both modes) | sign-off, `runs/signoff_check_proc.rst` |
+| Hold at FF, check_proc | 0 ps | +0.5 (both modes) | sign-off |
+| Setup at SS, symbol_store | 0 ps | -106.8 (357 endpoints, all inputs) | sign-off, `runs/signoff_symbol_store.rst` |
+| Hold at FF, symbol_store | 0 ps | +0.6 | sign-off |
+| Setup at SS, gldpc_decoder | 0 ps | -79.2 at global route | flow, `runs/route_top_first.rst` |
+| Flat timing, functional | 0 ps | setup -24.4 SS, hold -51.8 FF (top at its tree) | `scripts/flat_timing.tcl` |
+| Static IR drop, partition share | 1.0% | 0.34% check_proc, 1.16% symbol_store | sign-off |
+| Power on the workload at TT | | 23.3 mW check_proc, 133.3 mW symbol_store | sign-off |
+| Routing and DRC | clean | 0 DRC, 0 opens and shorts at both partitions; top not finished | sign-off |
+| SLVT share per level | 28% | 0% at every level | `scripts/check_targets.tcl` |
 | Utilization at the floorplan | 52% / 46% | 52.0% / 46.0% | floorplan check |
 | Channels between partitions | 12 um | 11.88 um | floorplan check |
-| Layers | M6 / M7 | M6 partitions, M7 top | floorplan check |
-| Cells, all levels | about 119,000 | 114,893 placed | `doc/plan.rst` (Size) |
-| Static IR drop | 2.5% per rail | not measured yet | |
-| Routing and DRC, check_proc | clean | 0 overflow, 0 DRC markers | `runs/routed_check_proc.rst` |
-| Mutants caught | 85% all, 70% control | 83% (25 of 30), 90% (18 of 20) | CI |
+| Layers | M6 / M7 | M6 partitions, nothing above M7 at the top | sign-off, targets check |
+| Cells, all levels | about 119,000 | 121,414 placed (top at its tree) | targets check |
+| Die outline | L in a 2:1 box | 457.92 x 228.96 um, notch NE quarter, 78,634 um2 | `doc/plan.rst` |
+| Coverage, lines and branches | 90% | 99.8% / 99.8% top, 100% / 100% partitions | CI |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 25 of 30, 18 of 20 | CI |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
-the partitions' input paths after the clock tree (port registers clocked 24
-ps before the mean arrival), the symbol store and the top past placement,
-the whole sign-off runs (timing with parasitics, power, IR, DRC, LVS,
-equivalence, gate-level simulation, coverage), the five mutants that no
-port can show, and revision B.
+the store's input paths, which carry surplus hold buffers placed on
+global-route parasitics and hang on a wire-heavy branch of its tree; its
+13 slew misses and 1.16% drop; the top's unfinished detailed routing and
+the 103 ps spread of its port registers' clocks; flat hold; one mutant
+short of the bar; and revision B.
 
 ## Using it
 
@@ -50,9 +59,12 @@ The test command, which CI runs on a clean checkout:
     bash .ci/run
 
 It needs the tools of the machine it runs on (Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, KLayout, ORFS's ASAP7 platform in
-`$FLOW_HOME`) and the project's sign-off command `signoff`, which judges every
-level. Only `SIGNOFF PASS` is a sign-off. Other targets:
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, ORFS's ASAP7 platform
+in `$FLOW_HOME`) and the project's sign-off command `signoff`, which judges
+every level. Only `SIGNOFF PASS` is a sign-off. CI runs the model's tests,
+the bench, coverage and mutants, the four-state simulation, check_proc
+through placement with the floorplan and scan checks, and an early sign-off
+run of every level. Other targets:
 
 | Command | What it does |
 |---|---|
