@@ -36,6 +36,7 @@ constraints and flow of commit f2a05cc, and the sign-off runs recorded in
 | Static IR drop, partition share | 1.0% | 0.34% check_proc, 1.16% symbol_store | sign-off |
 | Power on the workload at TT | | 23.3 mW check_proc, 133.3 mW symbol_store | sign-off |
 | Routing and DRC | clean | 0 DRC, 0 opens and shorts at both partitions; top not finished | sign-off |
+| Scan shift, every chain | all shift | 12 chains, 15,945 flops at the top (top at its tree, partitions routed) | `scripts/sim_scan_shift` |
 | SLVT share per level | 28% | 0% at every level | `scripts/check_targets.tcl` |
 | Utilization at the floorplan | 52% / 46% | 52.0% / 46.0% | floorplan check |
 | Channels between partitions | 12 um | 11.88 um | floorplan check |
