@@ -28,15 +28,24 @@ tree builder's delay buffers balance the two only coarsely. On the
 partitions' placed views, leaf clusters of 20 sinks within 40 um had taken
 setup after the tree from -190 ps to -42 ps, against 30 within 60 um.
 
-Detailed routing did not finish in this pass. It left 5,094 violations
-after its first iteration (27 minutes on six threads), 666 after the
-second and 32 after the fourth, and then held at 25 to 26 from the sixth
-on. Every second iteration works on the stubborn tiles and takes six
-minutes, so the 64 iterations that the settings allow would take about
-three hours more. No routed database, GDS or whole sign-off run exists
-for the top yet. The next pass caps the top's iterations and clears the
-last violations by an ECO on the routed database, after reading where
-they lie.
+Detailed routing left 5,094 violations after its first iteration (27
+minutes on six threads), 666 after the second and 32 after the fourth, and
+then held between 25 and 35 for the remaining 60 iterations. Every second
+iteration works on the stubborn tiles, and the last ones took over 20
+minutes each, so the route stage took 4 hours 13 minutes in all. It ended
+with 29 DRC markers and no antenna violation.
+
+=============================  ==========  ===========  =========  =====
+Stage                          Setup SS    Setup TNS    Hold FF    DRC
+=============================  ==========  ===========  =========  =====
+detailed route, extracted      -54.4 ps    -1,069 ps    -11.8 ps   29
+=============================  ==========  ===========  =========  =====
+
+The hold misses (TNS -950 ps at FF) appeared only with the extracted
+routes, after the last hold repair at global route. The port registers'
+clocks now spread over 95 ps at SS (302 to 398 ps). The next pass caps the
+top's iterations, reads where the 29 markers lie, and clears them and the
+hold misses by an ECO on the routed database.
 
 The project's own checks on the top's clock-tree database with the routed
 partitions (so the top's figures are estimates):

@@ -32,10 +32,10 @@ symbol_store    cts         -39.2       -5,978       +1.3       -         -     
 check_proc      finish      +2.8        0            +0.5       0         0      3,243      signoff_check_proc.rst
 symbol_store    finish      -77.0       -16,516      +0.6       0         0      3,424      signoff_symbol_store.rst
 gldpc_decoder   cts         -51.9       -1,174       -1.3       -         -      1,865      route_top_first.rst
-gldpc_decoder   route       -79.2       -1,297       +4.7       0         25     -          route_top_first.rst
+gldpc_decoder   route       -79.2       -1,297       +4.7       0         -      -          route_top_first.rst
+gldpc_decoder   finish      -54.4       -1,069       -11.8      0         29     1,909      route_top_first.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock
 insertion delay comes from a tree built for the view alone, so they are
-estimates. Its route row gives global-route timing and the detailed
-router's violations at its sixteenth iteration, where it was still running.
+estimates. Its route row gives the timing at global route.
