@@ -47,15 +47,43 @@ clocks now spread over 95 ps at SS (302 to 398 ps). The next pass caps the
 top's iterations, reads where the 29 markers lie, and clears them and the
 hold misses by an ECO on the routed database.
 
-The project's own checks on the top's clock-tree database with the routed
-partitions (so the top's figures are estimates):
+Sign-off's whole run on the routed top, with the partitions as their
+abstracts and timing views, found::
 
-- Flat timing, functional mode: setup -24.4 ps at SS, hold -51.8 ps at FF
-  (TNS -10,068 ps), the worst hold across a partition edge -29.4 ps at the
-  store's ld_ inputs. Shift mode: hold -51.8 ps at FF. Each check
-  processor's register-file write data misses hold by 30.5 ps in the flat
-  run, where the block alone passes with +0.5 ps.
-- Targets: 121,414 placed cells (+2.0% on 119,000), SLVT 0% at every level,
-  nothing above M7 at the top. The partitions' port registers arrive 23 to
-  34 ps (check processors) and 65 ps (store) after the top's facing
-  registers at SS, against the 30 ps that the script allows.
+    OPEN  slack        33 of 36 items passed, 102 s
+    OPEN  clocks       13 of 16 items passed, 232 s
+    OPEN  routing      3 of 8 items passed, 723 s
+    OPEN  ir           0 of 2 items passed, 752 s
+    OPEN  lvs          6 of 7 items passed, 784 s
+
+- Setup -70.0 ps at SS (34 endpoints, TNS -1.58 ns), worst from
+  m_axis_tready into the output stage's beat select; hold -7.9 ps at FF on
+  13 scan inputs of the m_axis_tdata registers.
+- Port register skew 57.3 ps against 45.5 ps, and one clock pin at 80.8 ps
+  of slew at TT.
+- 29 rule violations and one short (VDD to fix_data[88], M5), all along
+  the store's north edge at y = 100 um, where the top's wires reach the
+  store's pins beside its supply straps. LVS finds the same short.
+- Static drop 6.19% on VDD and 5.67% on VSS against the top's 1.5% share,
+  highest over the store, which draws its 16 banks through the top's M7
+  grid.
+- 17 pins over the slew limit, 31 unread control inputs not yet listed as
+  allowed, and the control reset's first stages feeding more than one
+  flip-flop.
+
+Gate-level simulation, equivalence, the RTL proof, placement, macros,
+grid, power and coverage passed. Mutants, DRC and the levels check had not
+finished when this record was written.
+
+The project's flat timing on every level's final netlist and parasitics
+gives, in functional mode, setup -46.9 ps at SS and hold -51.8 ps at FF
+(TNS -9,888 ps), the worst across a partition edge -29.4 ps at the store's
+ld_ inputs, and in shift mode hold -51.8 ps at FF. Each check processor's
+register-file write data misses hold by 30.5 ps in the flat run, where the
+block alone passes. The targets script stops on the routed top, because
+OpenROAD's Tcl gives no access to a routed wire's shapes, so its layer
+check fails there. Its other figures, from the clock-tree database, were:
+
+- 121,414 placed cells (+2.0% on 119,000) and SLVT 0% at every level.
+- The partitions' port registers arrive 23 to 34 ps (check processors) and
+  65 ps (store) after the top's facing registers at SS, against 30 ps.

@@ -13,7 +13,8 @@ times, symbol_store) in ASAP7.
 
 The design is **not signed off**. check_proc passes a whole `signoff run`
 (SIGNOFF PASS). The symbol store is routed to GDS and misses three checks.
-The top is routed to GDS with 29 DRC markers and misses setup and hold. The RTL is frozen as of commit da2535e. The figures below come
+The top is routed to GDS, and its first whole run misses timing, clocks,
+routing, IR drop and LVS. The RTL is frozen as of commit da2535e. The figures below come
 from the runs in `runs/` (table in `runs/runs.rst`), made with the RTL,
 constraints and flow of commit f2a05cc, and the sign-off runs recorded in
 `runs/signoff.csv`.
@@ -29,12 +30,12 @@ constraints and flow of commit f2a05cc, and the sign-off runs recorded in
 | Hold at FF, check_proc | 0 ps | +0.5 (both modes) | sign-off |
 | Setup at SS, symbol_store | 0 ps | -106.8 (357 endpoints, all inputs) | sign-off, `runs/signoff_symbol_store.rst` |
 | Hold at FF, symbol_store | 0 ps | +0.6 | sign-off |
-| Setup at SS, gldpc_decoder | 0 ps | -54.4 routed, extracted | flow, `runs/route_top_first.rst` |
-| Hold at FF, gldpc_decoder | 0 ps | -11.8 routed, extracted | flow |
-| Flat timing, functional | 0 ps | setup -24.4 SS, hold -51.8 FF (top at its tree) | `scripts/flat_timing.tcl` |
-| Static IR drop, partition share | 1.0% | 0.34% check_proc, 1.16% symbol_store | sign-off |
+| Setup at SS, gldpc_decoder | 0 ps | -70.0 (34 endpoints) | sign-off, `runs/route_top_first.rst` |
+| Hold at FF, gldpc_decoder | 0 ps | -7.9 (13 endpoints) | sign-off |
+| Flat timing, functional | 0 ps | setup -46.9 SS, hold -51.8 FF | `scripts/flat_timing.tcl` |
+| Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.16% symbol_store, 6.19% top | sign-off |
 | Power on the workload at TT | | 23.3 mW check_proc, 133.3 mW symbol_store | sign-off |
-| Routing and DRC | clean | 0 DRC, 0 opens and shorts at both partitions; 29 DRC markers at the top (flow) | sign-off, flow |
+| Routing | clean | 0 violations at both partitions; 29 rule violations and 1 short at the top | sign-off |
 | Scan shift, every chain | all shift | 12 chains, 15,945 flops at the top (top at its tree, partitions routed) | `scripts/sim_scan_shift` |
 | SLVT share per level | 28% | 0% at every level | `scripts/check_targets.tcl` |
 | Utilization at the floorplan | 52% / 46% | 52.0% / 46.0% | floorplan check |
@@ -48,8 +49,9 @@ constraints and flow of commit f2a05cc, and the sign-off runs recorded in
 Open items stand in `signoff/pending` with their figures. The main ones:
 the store's input paths, which carry surplus hold buffers placed on
 global-route parasitics and hang on a wire-heavy branch of its tree; its
-13 slew misses and 1.16% drop; the top's 29 DRC markers, hold misses and
-the 95 ps spread of its port registers' clocks; flat hold; one mutant
+13 slew misses and 1.16% drop; the top's routing short and violations at
+the store's north edge, its 6.19% drop over the store, its port-register
+skew and timing; flat hold; one mutant
 short of the bar; and revision B.
 
 ## Using it
