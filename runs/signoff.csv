@@ -14,6 +14,22 @@ check_proc,setup_slack_ns,0.004817
 check_proc,synth_cells,21346
 check_proc,timed_endpoints,8778
 check_proc,wire_length_um,102026
+gldpc_decoder,bench_frame_cycles,889
+gldpc_decoder,bench_iteration_cycles,296
+gldpc_decoder,bench_landing_cycles,72
+gldpc_decoder,cell_area_um2,1908.64
+gldpc_decoder,core_area_um2,101945
+gldpc_decoder,die_area_um2,104845
+gldpc_decoder,excepted_endpoints,988
+gldpc_decoder,exceptions,12
+gldpc_decoder,hold_slack_ns,-0.007917
+gldpc_decoder,max_delays_ns,12.727
+gldpc_decoder,period_ns,0.909
+gldpc_decoder,power_mw,229.404
+gldpc_decoder,setup_slack_ns,-0.070049
+gldpc_decoder,synth_cells,6687
+gldpc_decoder,timed_endpoints,13995
+gldpc_decoder,wire_length_um,181701
 symbol_store,bench_frame_cycles,889
 symbol_store,bench_iteration_cycles,296
 symbol_store,bench_landing_cycles,72
