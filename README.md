@@ -34,8 +34,9 @@ constraints and flow of commit f2a05cc, and the sign-off runs recorded in
 | Hold at FF, gldpc_decoder | 0 ps | -7.9 (13 endpoints) | sign-off |
 | Flat timing, functional | 0 ps | setup -46.9 SS, hold -51.8 FF | `scripts/flat_timing.tcl` |
 | Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.16% symbol_store, 6.19% top | sign-off |
-| Power on the workload at TT | | 23.3 mW check_proc, 133.3 mW symbol_store | sign-off |
+| Power on the workload at TT | | 23.3 mW check_proc, 133.3 mW symbol_store, 229.4 mW top with its partitions | sign-off |
 | Routing | clean | 0 violations at both partitions; 29 rule violations and 1 short at the top | sign-off |
+| DRC | no error beyond a stock block's | 0 at both partitions; 2 M5 spacing markers at the top | sign-off |
 | Scan shift, every chain | all shift | 12 chains, 15,945 flops at the top (top at its tree, partitions routed) | `scripts/sim_scan_shift` |
 | SLVT share per level | 28% | 0% at every level | `scripts/check_targets.tcl` |
 | Utilization at the floorplan | 52% / 46% | 52.0% / 46.0% | floorplan check |
