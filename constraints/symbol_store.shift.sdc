@@ -30,10 +30,12 @@ set_load 10 [all_outputs]
 # cycle inside and an output 250 ps, so the outside delays are 9,900 and
 # 9,750 ps from the mean clock arrival.
 # Every output must hold for 40 ps after the mean arrival, which its port
-# register and output buffer give at FF (clock to output 27 ps and more), so
-# an input may change 40 ps after the mean arrival at the earliest. At 15 ps
-# each, the inputs took two or three hold buffers that cost 55 to 100 ps of
-# their setup at SS.
+# register and output buffer give at FF (clock to output 27 ps and more).
+# The store's inputs may change 60 ps after the mean arrival at the
+# earliest: the top's wires and facing registers hold the other 20 ps, where
+# a path has hundreds of ps of setup to spare, while inside the store every
+# ps of hold bought with a buffer cost about 2.7 ps of the input's 100 ps of
+# setup at SS (the store's port budget record).
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 
@@ -41,33 +43,33 @@ set core_clock [at_mean_arrival clk_core]
 set control_inputs [get_ports {rst_n sched_start sched_slot sched_kind sched_drain}]
 set control_outputs [get_ports {sched_ready sched_loaded* sched_first* sched_written*}]
 set_input_delay {*}$core_clock -max 9900 $control_inputs
-set_input_delay {*}$core_clock -min 40 $control_inputs
+set_input_delay {*}$core_clock -min 60 $control_inputs
 set_output_delay {*}$core_clock -max 9750 $control_outputs
 set_output_delay {*}$core_clock -min -40 $control_outputs
 
 # LOAD
 set load_inputs [get_ports {ld_valid ld_data* ld_last}]
 set_input_delay {*}$core_clock -max 9900 $load_inputs
-set_input_delay {*}$core_clock -min 40 $load_inputs
+set_input_delay {*}$core_clock -min 60 $load_inputs
 set_output_delay {*}$core_clock -max 9750 [get_ports ld_ready]
 set_output_delay {*}$core_clock -min -40 [get_ports ld_ready]
 
 # PROCESSOR LANES AND CORRECTIONS
 set fix_inputs [get_ports {fix_valid* fix_bank* fix_word* fix_mask* fix_data*}]
 set_input_delay {*}$core_clock -max 9900 $fix_inputs
-set_input_delay {*}$core_clock -min 40 $fix_inputs
+set_input_delay {*}$core_clock -min 60 $fix_inputs
 set_output_delay {*}$core_clock -max 9750 [get_ports {lane_valid* lane_data*}]
 set_output_delay {*}$core_clock -min -40 [get_ports {lane_valid* lane_data*}]
 
 # DRAIN
 set drain_outputs [get_ports {drn_valid drn_row* drn_cycle* drn_data*}]
 set_input_delay {*}$core_clock -max 9900 [get_ports drn_ready]
-set_input_delay {*}$core_clock -min 40 [get_ports drn_ready]
+set_input_delay {*}$core_clock -min 60 [get_ports drn_ready]
 set_output_delay {*}$core_clock -max 9750 $drain_outputs
 set_output_delay {*}$core_clock -min -40 $drain_outputs
 
 # SCAN CHAINS
 set_input_delay {*}$core_clock -max 9900 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 40 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 60 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 9750 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min -40 [get_ports scan_out*]

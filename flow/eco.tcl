@@ -132,15 +132,27 @@ if {[sta::worst_slack_scene SS max] < 0} {
 }
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent 5 -max_utilization 90
 set locked {}
+set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $original_cells $name] && [dict get $original_cells $name] == [[$inst getMaster] getWidth]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![dict exists $original_cells $name]} {
+    lappend new_cells $name
   }
 }
+# New cells keep a site free on either side: hold buffers legalized flush
+# against the store's load queue registers left three of them without a pin
+# access point, and the detailed route then stayed at 2,246 markers.
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 detailed_placement
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -190,12 +202,14 @@ check_supplies
 # lose their wires too, and the route runs again. Markers left at the end
 # send their signal nets through one more route: at check_proc the tree's
 # root, rerouted beside the rails on its wide rule, kept four.
-proc unroute_cell {inst} {
+# The blocked cell's clock net is left routed unless the blocked pin is on
+# it: a leaf net rerouted in the ECO route gave hundreds of markers.
+proc unroute_cell {inst blocked_pin} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $blocked_pin} continue
+    odb::dbWire_destroy [$net getWire]
   }
 }
 
@@ -226,14 +240,14 @@ if {$changed > 0} {
       break
     }
     if {$failed} {
-      if {![regexp {Pin (\S+)/\S+ does not have access point} $route_log -> blocked]} {
+      if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> blocked blocked_pin]} {
         error $message
       }
       set inst [$block findInst $blocked]
       if {$inst eq "NULL"} {
         error "$message on $blocked, a cell not in the database"
       }
-      unroute_cell $inst
+      unroute_cell $inst $blocked_pin
       utl::warn FLW 72 "$blocked had no access point; its nets are routed again"
       continue
     }

@@ -29,17 +29,19 @@ reason = "flops are swapped for scan flops and stitched into chains after synthe
 
 # PARTITION BUDGETS
 # An input may take 100 ps of the core cycle inside the partition and an
-# output 250 ps, counted from the mean clock arrival.
+# output 250 ps, counted from the mean clock arrival. An input may change
+# 60 ps after the mean arrival at the earliest, an output holds 40 ps: the
+# top's wires hold the difference on the paths into the store.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.040, 0.809]
+input_ns = [0.060, 0.809]
 output_ns = [-0.040, 0.659]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.040, 9.9]
+input_ns = [0.060, 9.9]
 output_ns = [-0.040, 9.75]
 
 [[timing.port]]
