@@ -193,11 +193,16 @@ handoff: $(addprefix handoff.,$(LEVELS))
 model:
 	$(MAKE) -C model/murphi
 
-# The project's own checks, one a word, each run from the project's root.
+# The project's own checks, one a word, each run from the project's root,
+# on revision A and then on revision B's netlists where it differs.
 project_checks = scripts/sim_fourstate scripts/sim_scan_shift \
   "openroad -exit -no_splash scripts/flat_timing.tcl" \
   "openroad -exit -no_splash scripts/check_targets.tcl" \
-  $(foreach level,$(LEVELS),"LEVEL=$(level) openroad -exit -no_splash scripts/check_floorplan.tcl")
+  $(foreach level,$(LEVELS),"LEVEL=$(level) openroad -exit -no_splash scripts/check_floorplan.tcl") \
+  "scripts/sim_scan_shift --netlist check_proc=build/check_proc_b/final.v \
+    --netlist gldpc_decoder=build/gldpc_decoder_b/final.v --out build/ownchecks/scan_b" \
+  "FLAT_BUILD_check_proc=build/check_proc_b FLAT_BUILD_gldpc_decoder=build/gldpc_decoder_b \
+    OUT_DIR=build/ownchecks/flat_timing_b openroad -exit -no_splash scripts/flat_timing.tcl"
 
 # Every level is built and written out, each is signed off and every project
 # check runs; only then does a failure among them fail the target. The

@@ -306,6 +306,60 @@ foreach entry $eco_new_flops {
   lappend live_nets $chain_net [[$nearest findITerm CLK] getNet]
 }
 
+# SLEW REPAIR
+# The patch's gates come from synthesis unbuffered, and their nets reach the
+# changed registers across the block: 60 of their pins missed the 320 ps
+# slew limit at SS. Only the nets that a new cell touches are repaired;
+# every other net and every cell of revision A is held by dont_touch, so
+# the repair adds buffers on the patch's nets and resizes only new cells.
+set_dont_use $dont_use_cells
+foreach vt {R L SL} {
+  if {[lsearch $repair_vts $vt] < 0} {
+    set_dont_use *_ASAP7_75t_$vt
+  }
+}
+set patch_nets {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set patch_nets [$net getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $patch_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+estimate_parasitics -placement
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin 20 -max_utilization 90
+foreach object [concat $held_nets $held_insts] {
+  $object setDoNotTouch 0
+}
+set repair_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair [$inst getName]]} {
+    lappend new_insts $inst
+    dict set placed $inst [$inst getLocation]
+    incr repair_buffers
+  }
+}
+utl::info FLW 91 "$repair_buffers buffers added on the patch's nets for slew"
+
 # LEGALIZATION
 # Fill within 5 um along the row and four rows up or down of a new cell
 # makes room for it, and every other cell is locked, so that only new cells

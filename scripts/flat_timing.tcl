@@ -204,8 +204,11 @@ foreach level [concat $partitions [list $top]] {
   }
 
   if {$level_stage eq "finish"} {
-    set netlist build/$level/final.v
-    set spef build/$level/final.spef
+    # FLAT_BUILD_LEVEL names another finished build of a level, such as
+    # revision B's ECO database.
+    set build_dir [setting FLAT_BUILD_$level build/$level]
+    set netlist $build_dir/final.v
+    set spef $build_dir/final.spef
     if {![file exists $spef]} {
       fail "$spef does not exist"
     }
