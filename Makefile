@@ -206,27 +206,42 @@ project_checks = scripts/sim_fourstate scripts/sim_scan_shift \
 
 # Every level is built and written out, each is signed off and every project
 # check runs; only then does a failure among them fail the target. The
-# builds stand on a line of their own, because make runs a line that names
-# $(MAKE) even under -n.
+# partitions are built side by side; their sign-off runs go beside the top's
+# build, and the top's beside revision B's ECOs. Each step's start and end
+# go into build/signoff.times. Make runs a line that names $(MAKE) even
+# under -n, and here the sign-off runs share such lines: do not dry-run
+# this target.
+SIGNOFF_JOBS ?= 2
+signoff_mark = echo "$$(date -u +%FT%TZ) $(1)" >> build/signoff.times
+signoff_config = { $(call signoff_mark,start signoff/$(1)); \
+  signoff run -j $(2) --record signoff/$(1).toml > build/signoff_$(1).log 2>&1 || echo "signoff/$(1)" >> build/signoff.failed; \
+  $(call signoff_mark,end signoff/$(1)); tail -1 build/signoff_$(1).log; }
+
 signoff:
-	@mkdir -p build && rm -f build/signoff.failed
+	@mkdir -p build && rm -f build/signoff.failed build/signoff.times
+	@$(call signoff_mark,start)
 	@$(MAKE) build/kit/kit.stamp
 	@for level in $(PARTITIONS); do \
-	  ( $(MAKE) $$level.views > build/$$level.make.log 2>&1 || echo "$$level" >> build/signoff.failed; \
-	    tail -40 build/$$level.make.log ) & \
+	  ( $(call signoff_mark,start $$level); \
+	    $(MAKE) $$level.views > build/$$level.make.log 2>&1 || echo "$$level" >> build/signoff.failed; \
+	    $(call signoff_mark,end $$level); tail -5 build/$$level.make.log ) & \
 	done; wait
-	@$(MAKE) gldpc_decoder.views || echo "gldpc_decoder" >> build/signoff.failed
-	@for level in check_proc gldpc_decoder; do \
-	  $(MAKE) $${level}_b || echo "$${level}_b" >> build/signoff.failed; \
+	@( $(call signoff_mark,start gldpc_decoder); \
+	  $(MAKE) gldpc_decoder.views > build/gldpc_decoder.make.log 2>&1 || echo "gldpc_decoder" >> build/signoff.failed; \
+	  $(call signoff_mark,end gldpc_decoder); tail -5 build/gldpc_decoder.make.log ) & \
+	for config in $(PARTITIONS); do $(call signoff_config,$$config,$(SIGNOFF_JOBS)); done; wait
+	@( $(call signoff_mark,start revision B); \
+	  $(MAKE) gldpc_decoder_b > build/revision_b.make.log 2>&1 || echo "revision B" >> build/signoff.failed; \
+	  $(call signoff_mark,end revision B); tail -5 build/revision_b.make.log ) & \
+	$(call signoff_config,gldpc_decoder,4); wait
+	@for config in check_proc_b gldpc_decoder_b; do ( $(call signoff_config,$$config,4) ) & done; wait
+	@for check in $(project_checks); do \
+	  $(call signoff_mark,start $$check); \
+	  eval "$$check" > build/check.log 2>&1 || echo "$$check" >> build/signoff.failed; \
+	  tail -3 build/check.log; \
 	done
-	@for config in $(LEVELS) check_proc_b gldpc_decoder_b; do \
-	  signoff run signoff/$$config.toml || echo "signoff/$$config" >> build/signoff.failed; \
-	done; \
-	for check in $(project_checks); do \
-	  echo "$$check"; \
-	  eval "$$check" || echo "$$check" >> build/signoff.failed; \
-	done; \
-	if [ -s build/signoff.failed ]; then echo "make signoff failed:"; cat build/signoff.failed; exit 1; fi
+	@$(call signoff_mark,end)
+	@if [ -s build/signoff.failed ]; then echo "make signoff failed:"; cat build/signoff.failed; exit 1; fi
 
 # REVISION B
 # Revision B is revision A's RTL and bench with the ECO patches applied to a

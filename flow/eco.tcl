@@ -119,6 +119,33 @@ dict for {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# CLOCK SLEW
+# A clock pin whose slew at SS lies above eco_clock_slew_ps gets its
+# driver, a tree buffer or a clock gate, one size larger. The top's first
+# rebuild left 75.2 ps at TT, against 60 ps, at two status registers of the
+# control clock. The resized drivers are legalized and their nets routed
+# again with the rest.
+if {[info exists eco_clock_slew_ps]} {
+  set next_size {BUFx4f BUFx8 BUFx8 BUFx12f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4}
+  set resized {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $eco_clock_slew_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[dict exists $resized [$inst getName]]} continue
+    if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+    if {![dict exists $next_size $size]} continue
+    set master [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_$vt]
+    if {$master eq "NULL"} continue
+    dict set resized [$inst getName] [format "%s %.1f ps" [$master getName] [get_property $pin slew_max]]
+    $inst swapMaster $master
+  }
+  utl::info FLW 74 "[dict size $resized] clock drivers one size larger for slew: $resized"
+}
+
 # REPAIR
 # Slew gets a larger margin here than at global route, since a long net's
 # routed wire read up to 24 ps slower than its estimate.

@@ -86,4 +86,7 @@ set route_hold_repair_inputs 1
 # covers the 24 ps by which a long routed net read slower than its estimate.
 set eco_kept_hold_ps 8.0
 set eco_slew_margin 35
+# A clock pin above this slew at SS gets a larger driver in the ECO stage:
+# about 57 ps at TT, against the 60 ps limit there.
+set eco_clock_slew_ps 75
 set eco_route_iterations 20
