@@ -36,8 +36,13 @@ Resets
 Pins
 ----
 
-- The block is an L in a 2:1 box. The northeast quarter is a notch that holds
-  the code's encoder, and no pin stands on the notch's two edges.
+- The block is an L in a 2:1 box, 457.92 x 228.96 um. The northeast quarter,
+  from (228.96, 114.48) to (457.92, 228.96), is a notch that holds the code's
+  encoder, and no pin stands on the notch's two edges.
+- The abstract has an obstruction over the notch on M1 to M7 and a placement
+  blockage there, so that the chip places its encoder in the notch and routes
+  across it only on M8 and above. Nothing of the block stands above M7, so
+  the chip's M8 and M9 straps may cross the whole box.
 - rd_ pins are on the west edge. m_axis_, s_axil_, clocks, resets and test
   pins are on the south edge.
 - Outputs are driven from registers. Input budgets and output budgets are in
@@ -47,11 +52,20 @@ Pins
 Power
 -----
 
-- The top's grid ends on M7 straps, which are the block's supply pins. The
-  chip's M8 straps land on them, and nothing of the block is above M7.
-- The block's static IR drop is quoted with the chip's M8 straps assumed at
-  the pitch given with the figure in the README. The drop is shared out as
-  1.0% inside a partition and 1.5% at the top, against 2.5% per rail.
+- The supply pins are VDD and VSS. The top's grid ends on M7 straps, which
+  are the block's supply pins, and the chip's M8 straps land on them. Nothing
+  of the block is above M7.
+- The block's static IR drop is quoted with every M7 supply strap of the
+  block held at the supply along its length (sign-off's default source),
+  which is what the chip's M8 straps landing on each of them give.
+  The 2.5% per rail is shared out as 1.0% inside a partition and 1.5% at the
+  top, whose drops add; the whole 2.5% is the block's, from its M7 pins to a
+  cell. The drop in the chip's grid down to those pins is not in it and
+  belongs to the chip's own budget. The README gives each level's figure
+  against its share.
+- The current and the power at TT are those of the README's power figure;
+  revision B adds about 100 cells to each check processor and about 200 to
+  the top, which changes neither within the figure's precision.
 
 Delivered files
 ---------------
@@ -106,8 +120,8 @@ delivered SDC sources nothing and needs no measurement:
 
 These numbers give the flow's port budgets for setup at SS and hold at FF.
 At TT they keep the SS and FF arrivals, so they are an approximation there.
-We timed revision A's final databases (those of the top's first whole
-sign-off run) with the flow's SDCs and with the delivered ones, at SS for
+Revision A's final databases (those of the top's first whole sign-off
+run) were timed with the flow's SDCs and with the delivered ones, at SS for
 setup and at FF for hold, in both modes and on every level. The worst slack
 and the worst slack at each port group agreed within 0.05 ps. The total
 negative slack agreed at the top and in check_proc, and in the store it
@@ -115,6 +129,37 @@ differed by 1.0 ps (functional) and 2.5 ps (shift) over about 360 failing
 endpoints, since the arrivals are written to 0.1 ps.
 
 ``make handoff REVISION=B`` writes the same files into ``build/handoff/B/``
-from the ECO builds, whose folders are named by the make variables
-B_BUILD_check_proc and B_BUILD_gldpc_decoder. Until those are set, it stops
-with a message.
+from the ECO builds ``build/check_proc_b`` and ``build/gldpc_decoder_b``
+(make variables B_BUILD_check_proc and B_BUILD_gldpc_decoder), with the
+symbol store's revision A build, which revision B does not change. It stops
+with a message when one of them is missing.
+
+Revision A and revision B
+-------------------------
+
+Both revisions ship, with the same pins, pin places, outline, supply pins,
+clock tree and port budgets; the stand-alone SDCs of the two differ only in
+the measured arrivals that they write out. What differs:
+
+==========================  ==================================  ==============================================
+Item                        Revision A                          Revision B
+==========================  ==================================  ==============================================
+STATUS[23:16] of each       reserved, reads 0                   CORRECTED: symbols written to the banks in the
+frame status entry                                              frame, saturating at 255, kept with its entry
+                                                                in the frame status queue
+A component correcting a    its corrections are written         miscorrection guard: nothing of it is written,
+symbol read at                                                  it counts as failed with 0 corrected symbols
+reliability 15
+Frame pass and early stop   rule 6 of the specification         a dropped component is a failed one, so the
+                                                                frame passes at a later half-iteration or fails
+Registers                   -                                   40 more flops at the top (the 8-bit count of
+                                                                the running frame and of each queue entry),
+                                                                on existing clock leaves and scan chains
+check_proc, symbol_store    -                                   check_proc changed by the guard, symbol_store
+                                                                the same in both
+==========================  ==================================  ==============================================
+
+The frame, iteration and landing cycle counts are the same in both (GLDPC
+decoder interface, sections Status and Revision B). Revision B is made by
+ECOs on revision A's routed databases, so a chip that integrated revision A
+changes only the views of gldpc_decoder.
