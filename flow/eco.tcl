@@ -157,7 +157,13 @@ if {[sta::worst_slack_scene SS max] < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent 5 -max_utilization 90
+# Hold is repaired in two passes. Only a real miss may cost setup; the
+# margin is then bought only where setup can pay for it. With the margin
+# in one pass that allowed setup violations, the store's 3 endpoints short
+# by up to 2.2 ps became 219 hold buffers, which took its setup from
+# -15.9 ps to -34.0 ps at SS on the inputs that already missed.
+repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5 -max_utilization 90
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5 -max_utilization 90
 set locked {}
 set new_cells {}
 foreach inst [$block getInsts] {
