@@ -113,6 +113,18 @@ dict for {name pins} [net_signatures] {
   }
 }
 
+# The fill is taken out for the repairs and put back where it stood: a new
+# fill pattern beside untouched flops of the store's load queues left their
+# pins without an access point (DRT-1231), since the router keeps the
+# access of cells that did not change.
+set saved_fill {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isFiller]} {
+    set box [$inst getBBox]
+    lappend saved_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getLocation]]
+  }
+}
 remove_fillers
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -176,11 +188,12 @@ foreach inst [$block getInsts] {
     lappend new_cells $name
   }
 }
-# New cells keep a site free on either side: hold buffers legalized flush
-# against the store's load queue registers left three of them without a pin
-# access point, and the detailed route then stayed at 2,246 markers.
+# New cells keep two sites free on either side: buffers legalized flush
+# against, or one site from, the store's load queue registers left their
+# pins without an access point, and the detailed route then stayed at 2,246
+# markers.
 if {[llength $new_cells] > 0} {
-  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
 }
 detailed_placement
 if {[llength $new_cells] > 0} {
@@ -225,6 +238,35 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+# The old fill goes back wherever no cell now stands, and only the gaps
+# left around new and moved cells get new fill.
+set occupied {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach entry $saved_fill {
+  lassign $entry name master_name orient x0 y0 x1 y1 location
+  set free 1
+  if {[dict exists $occupied $y0]} {
+    foreach span [dict get $occupied $y0] {
+      lassign $span a b
+      if {$a < $x1 && $b > $x0} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+utl::info FLW 75 "$restored of [llength $saved_fill] fill cells back in place"
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
