@@ -171,11 +171,59 @@ if {[sta::worst_slack_scene SS max] < 0} {
 }
 # Hold is repaired in two passes. Only a real miss may cost setup; the
 # margin is then bought only where setup can pay for it. With the margin
-# in one pass that allowed setup violations, the store's 3 endpoints short
-# by up to 2.2 ps became 219 hold buffers, which took its setup from
-# -15.9 ps to -34.0 ps at SS on the inputs that already missed.
+# in one pass that allowed setup violations, the store's routed hold misses
+# (-2.2 ps at worst) and every endpoint within the margin took 219 hold
+# buffers, which took its setup from -15.9 ps to -34.0 ps at SS on inputs
+# that already missed.
 repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5 -max_utilization 90
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5 -max_utilization 90
+# The old fill goes back, except within 5 um along the row and four rows of
+# a new or resized cell, where the legalizer needs room, and the fill is
+# locked with the unchanged cells. filler_placement then fills only the gaps
+# that the legalizer leaves.
+set reach_x [ord::microns_to_dbu 5.0]
+set reach_y [ord::microns_to_dbu 1.1]
+set windows {}
+set occupied {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  set name [$inst getName]
+  if {![dict exists $original_cells $name] || [dict get $original_cells $name] != [[$inst getMaster] getWidth]} {
+    lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+  }
+}
+set restored 0
+foreach entry $saved_fill {
+  lassign $entry name master_name orient x0 y0 x1 y1 location
+  set free 1
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$x0 < $wx1 && $x1 > $wx0 && $y0 < $wy1 && $y1 > $wy0} {
+      set free 0
+      break
+    }
+  }
+  if {$free && [dict exists $occupied $y0]} {
+    foreach span [dict get $occupied $y0] {
+      lassign $span a b
+      if {$a < $x1 && $b > $x0} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+utl::info FLW 75 "$restored of [llength $saved_fill] fill cells back in place"
+
 set locked {}
 set new_cells {}
 foreach inst [$block getInsts] {
@@ -238,35 +286,6 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
-# The old fill goes back wherever no cell now stands, and only the gaps
-# left around new and moved cells get new fill.
-set occupied {}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach entry $saved_fill {
-  lassign $entry name master_name orient x0 y0 x1 y1 location
-  set free 1
-  if {[dict exists $occupied $y0]} {
-    foreach span [dict get $occupied $y0] {
-      lassign $span a b
-      if {$a < $x1 && $b > $x0} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {!$free} continue
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $inst setOrient $orient
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-utl::info FLW 75 "$restored of [llength $saved_fill] fill cells back in place"
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
