@@ -319,7 +319,15 @@ proc marker_nets {report} {
   return [lsort -unique $names]
 }
 
+# Pin access is worked out again on the final placement and fill. The
+# access points kept in the database come from before the route stage's
+# repairs and fill, and the store's detailed route stopped on load queue
+# registers whose kept access point the ECO's neighbours now block
+# (DRT-1231), although neither they nor their neighbours moved.
 set drc_count 0
+if {$changed > 0} {
+  pin_access
+}
 if {$changed > 0} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
