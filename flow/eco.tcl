@@ -319,11 +319,11 @@ proc marker_nets {report} {
   return [lsort -unique $names]
 }
 
-# Pin access is worked out again on the final placement and fill. The
-# access points kept in the database come from before the route stage's
-# repairs and fill, and the store's detailed route stopped on load queue
-# registers whose kept access point the ECO's neighbours now block
-# (DRT-1231), although neither they nor their neighbours moved.
+# Pin access is worked out again on the final placement and fill, and the
+# detailed route takes its access points from the database. The route's
+# own incremental pin access stopped on load queue registers of the store
+# (DRT-1231, a pin without access point), although neither they nor their
+# neighbours had moved and pin_access found a point for every pin.
 set drc_count 0
 if {$changed > 0} {
   pin_access
@@ -332,7 +332,8 @@ if {$changed > 0} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+      detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1 \
+        -no_pin_access
     } message]
     set route_log [utl::teeStringEnd]
     if {$attempt == 4} {
