@@ -291,20 +291,24 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# The detailed route can stop on a pin that the repairs left without an
-# access point (DRT-1231), on a net that was not touched. That cell's nets
-# lose their wires too, and the route runs again. Markers left at the end
-# send their signal nets through one more route: at check_proc the tree's
-# root, rerouted beside the rails on its wide rule, kept four.
-# The blocked cell's clock net is left routed unless the blocked pin is on
-# it: a leaf net rerouted in the ECO route gave hundreds of markers.
-proc unroute_cell {inst blocked_pin} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $blocked_pin} continue
-    odb::dbWire_destroy [$net getWire]
+# The detailed route can stop on a pin without an access point (DRT-1231),
+# on a net that was not touched. At the store it stopped so on load queue
+# registers whose neighbours had not moved, and again after their nets lost
+# their wires, and that retry stayed above 2,000 markers. On such a stop
+# every signal wire is taken off, the guides stay, and the whole block is
+# routed again in detail, as the route stage did; eco_full_route starts
+# there. Markers left at the end send their signal nets through one more
+# route: at check_proc the tree's root, rerouted beside the rails on its
+# wide rule, kept four.
+proc unroute_all {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
+  return $count
 }
 
 proc marker_nets {report} {
@@ -319,41 +323,27 @@ proc marker_nets {report} {
   return [lsort -unique $names]
 }
 
-# Pin access is worked out again on the final placement and fill, and the
-# detailed route takes its access points from the database. The route's
-# own incremental pin access stopped on load queue registers of the store
-# (DRT-1231, a pin without access point), although neither they nor their
-# neighbours had moved and pin_access found a point for every pin.
 set drc_count 0
-if {$changed > 0} {
-  pin_access
+set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
+if {$changed > 0 && $full_route} {
+  utl::info FLW 76 "[unroute_all] nets lose their wires for a full detailed route"
 }
 if {$changed > 0} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1 \
-        -no_pin_access
+      detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
     } message]
     set route_log [utl::teeStringEnd]
-    if {$attempt == 4} {
-      if {$failed} {
-        error $message
-      }
-      break
-    }
     if {$failed} {
-      if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> blocked blocked_pin]} {
+      if {$full_route || ![regexp {Pin (\S+) does not have access point} $route_log -> blocked]} {
         error $message
       }
-      set inst [$block findInst $blocked]
-      if {$inst eq "NULL"} {
-        error "$message on $blocked, a cell not in the database"
-      }
-      unroute_cell $inst $blocked_pin
-      utl::warn FLW 72 "$blocked had no access point; its nets are routed again"
+      set full_route 1
+      utl::warn FLW 72 "$blocked had no access point; [unroute_all] nets lose their wires for a full detailed route"
       continue
     }
+    if {$attempt >= 4} break
     set nets [marker_nets $out_dir/reports/eco_drc.rpt]
     if {[llength $nets] == 0} break
     foreach name $nets {
