@@ -323,8 +323,16 @@ proc marker_nets {report} {
   return [lsort -unique $names]
 }
 
+# The store's incremental detailed route stopped on load queue registers
+# without an access point in every ECO tried (record Store: input hold
+# budget at 60 ps and an ECO route that converges), so it starts with the
+# full route, about 25 minutes at eight threads. The setting stays out of
+# the level's settings file, which every stage of the level reads.
+if {![info exists eco_full_route]} {
+  set eco_full_route [expr {$level eq "symbol_store"}]
+}
 set drc_count 0
-set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
+set full_route $eco_full_route
 if {$changed > 0 && $full_route} {
   utl::info FLW 76 "[unroute_all] nets lose their wires for a full detailed route"
 }

@@ -85,8 +85,3 @@ set route_hold_repair_inputs 0
 set eco_kept_hold_ps 8.0
 set eco_slew_margin 35
 set eco_route_iterations 20
-# The incremental detailed route stopped on load queue registers without
-# an access point (DRT-1231) in every ECO of this level: it routes the
-# whole block in detail from the guides instead, about 25 minutes at eight
-# threads.
-set eco_full_route 1
