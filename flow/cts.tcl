@@ -617,53 +617,8 @@ if {$cts_port_register_branches} {
   }
 
   # Feeds: the nearest driver that leaves a given room before the target,
-  # the room growing for the groups that are still late. A feed longer than
-  # cts_feed_reach_um gets repeaters along it: over a bare wire of 100 um
-  # and more, a group's delay was mostly wire, which is the same at SS and
-  # FF, while the registers around it are clocked through cells. The top's
-  # m_axis_tdata registers then came 60 to 90 ps before the reference
-  # register at SS and about 120 ps after it at FF, so that m_axis_tready
-  # needed hold buffers that its setup could not pay for.
-  if {![info exists cts_feed_reach_um]} {
-    set cts_feed_reach_um 60.0
-  }
-  set feed_macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set halo [ord::microns_to_dbu 2.0]
-      lappend feed_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  proc outside_macros {x y boxes} {
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-      }
-    }
-    return [list $x $y]
-  }
-  proc clear_feed {buffer name} {
-    set input [$buffer findITerm A]
-    while {[$input getNet] ne "NULL"} {
-      set net [$input getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match ${name}_feed_* [[$driver getInst] getName]]} break
-      set repeater [$driver getInst]
-      set upstream [[$repeater findITerm A] getNet]
-      $input disconnect
-      odb::dbInst_destroy $repeater
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-      $input connect $upstream
-    }
-  }
-  proc feed_branch {buffer name center room drivers old_nets target} {
+  # the room growing for the groups that are still late.
+  proc feed_branch {buffer center room drivers old_nets target} {
     set feed ""
     foreach driver $drivers {
       lassign $driver driver_net arrival x y
@@ -672,36 +627,18 @@ if {$cts_port_register_branches} {
       if {$arrival <= $target - $room && ($feed eq "" || $distance < $feed_distance)} {
         set feed $driver_net
         set feed_distance $distance
-        set feed_x $x
-        set feed_y $y
       }
     }
-    if {$feed eq ""} {
-      return
-    }
-    clear_feed $buffer $name
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    set reach [ord::microns_to_dbu $::cts_feed_reach_um]
-    if {$feed_distance <= $reach} {
-      return
-    }
-    lassign $center cx cy
-    set count [expr {int(ceil(double($feed_distance) / $reach)) - 1}]
-    set load [$buffer findITerm A]
-    for {set step $count} {$step >= 1} {incr step -1} {
-      set fraction [expr {double($step) / ($count + 1)}]
-      set location [outside_macros [expr {int($feed_x + ($cx - $feed_x) * $fraction)}] \
-        [expr {int($feed_y + ($cy - $feed_y) * $fraction)}] $::feed_macro_boxes]
-      insert_clock_buffer [$load getNet] [list $load] [lindex $::cts_buffers 0] ${name}_feed_$step $location
-      set load [[[ord::get_db_block] findInst ${name}_feed_${step}_buffer] findITerm A]
+    if {$feed ne ""} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
     }
   }
   set late [dict keys $branches]
   foreach room {30 50 80 120 200} {
     foreach name $late {
       lassign [dict get $branches $name] buffer center
-      feed_branch $buffer $name $center $room $drivers $old_nets $target
+      feed_branch $buffer $center $room $drivers $old_nets $target
     }
     estimate_parasitics -placement
     set late [lmap name $late {
