@@ -538,12 +538,23 @@ repeated wire, which covers the longest boundary path, from the store's east
 pins to CP3's south pins.
 
 Hold across a partition's edge is budgeted the same way. A partition output
-must not change until 40 ps after the mean clock arrival, and a partition
-input may change 40 ps after it at the earliest. The port register's clock to
-output (27 ps at FF) and the output buffer give the 40 ps. With 15 ps on
-both sides, as first planned, the input registers needed two or three hold
-buffers each, which cost 55 to 100 ps of setup at SS inside the 100 ps that
-an input keeps.
+must not change until 40 ps after the mean clock arrival, and a check
+processor's input may change 40 ps after it at the earliest. The port
+register's clock to output (27 ps at FF) and the output buffer give the
+40 ps. With 15 ps on both sides, as first planned, the input registers
+needed two or three hold buffers each, which cost 55 to 100 ps of setup at
+SS inside the 100 ps that an input keeps.
+
+The symbol store's inputs may change 60 ps after the mean arrival at the
+earliest. Its port registers spread about 36 ps at SS and 28 ps at FF
+after routing, wider than the window that a 40 ps budget leaves an input
+without hold delay, and each ps of hold that a buffer buys there at FF costs
+about 2.7 ps of the input's setup at SS. The other 20 ps are held outside,
+on the top's wires and by its repair, where every path into the store (a
+check processor's output or a top register, a wire and the store's pin)
+has hundreds of ps of setup to spare at SS. Flat timing across the
+boundary judges it (run record Store: input hold budget at 60 ps and an
+ECO route that converges).
 
 Clock trees
 ~~~~~~~~~~~
