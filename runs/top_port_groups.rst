@@ -27,66 +27,69 @@ The paths
 Both ends of the budget count from one register, the one whose clock
 arrival lies nearest the mean at every corner (``at_mean_arrival``). Here it
 is ``u_output_stage.g_buffer[0].g_byte[103].stored[1]_reg``, behind a fill
-clock gate. Its clock and that of two m_axis_tdata registers, in ps after
-the clock edge at the port (placement parasitics):
+clock gate. The paths below are timed on the tree stage's database with
+its own wire estimate for clocks (M5); a first reading with the platform's
+clock wire resistance (51 ohm/um, against 19 on M5) gave about twice these
+offsets and is not used. Clock arrivals in ps after the clock edge at the
+port, as the checks use them (late for the reference at SS, early for the
+capturing register at SS, and the other way round at FF):
 
-===================================  ==========  ==========  =========
-Register                             SS          FF          FF / SS
-===================================  ==========  ==========  =========
-reference (stored[1] of byte 103)    553.5       319.6       0.58
-m_axis_tdata[52] (port_clock_7)      465.5       -           -
-m_axis_tdata[14] (port_clock_2)      -           438.6       -
-===================================  ==========  ==========  =========
+===================================  ==========  ==========
+Register                             SS setup    FF hold
+===================================  ==========  ==========
+reference (stored[1] of byte 103)    488.4       253.3
+m_axis_tdata[13] (port_clock_2)      435.1       -
+skid_valid (port_clock_9)            -           287.1
+===================================  ==========  ==========
 
-At SS the tdata register captures 88 ps before the reference, which takes
-88 ps from the 459 ps that the budget leaves tready inside; the path meets
-setup by only 3.5 ps at the tree, before any hold buffer. At FF the tdata
-register captures 119 ps after the reference, so that tready, which may
-change 0 ps after the reference, misses hold by 9.6 ps at the tree::
+At SS the tdata register captures 53 ps before the reference launches
+tready, which takes 53 ps of the 459 ps that the budget leaves tready
+inside; the path met setup by 19.9 ps at the tree. At FF the skid register
+captures 34 ps after the reference, and tready, which may change 0 ps after
+the reference, missed hold by 1.3 ps::
 
-    0.00  319.61   input external delay  (reference, FF)
-   11.89  332.23 v hold3704/Y (BUFx2_ASAP7_75t_R)
-   12.22  344.45 v input2287/Y (BUFx2_ASAP7_75t_R)
-   23.93  368.39 v _09688_/Y (OA21x2_ASAP7_75t_L)
-   40.68  409.06 v place1792/Y (BUFx6f_ASAP7_75t_L)
-   33.78  442.85 v _09836_/Y (OA21x2_ASAP7_75t_L)
-  103.25  328.02 ^ clkbuf_leaf_5_clk/Y (BUFx8_ASAP7_75t_L)          (capture)
-   60.41  388.44 ^ port_clock_2_delay_1_buffer/Y (BUFx4f_ASAP7_75t_L)
-  437.52   port_clock_2_buffer/Y, 438.61 at m_axis_tdata[14]_reg/CLK
-           -9.57   slack (VIOLATED)
+    0.00  253.28 ^ input external delay
+   11.27  265.32 ^ hold3704/Y (BUFx2_ASAP7_75t_R)
+   11.75  277.07 ^ input2287/Y (BUFx2_ASAP7_75t_R)
+    7.70  284.77 v _09686_/Y (NOR2x1_ASAP7_75t_L)
+    9.87  294.64 v _10194_/Y (AND3x1_ASAP7_75t_L)
+  287.08   u_output_stage.skid_valid_reg/CLK (capture, through seven delay buffers)
+           -1.33   slack (VIOLATED)
 
-Every later stage repairs that hold miss with buffers on tready's fan-out,
-and each of them costs about 2.7 times its FF delay in setup at SS, which
-the 3.5 ps cannot pay: after routing and the ECO stage's hold repair the
-same path missed setup by 22 to 36 ps.
+Every later stage repairs such hold misses with buffers on tready's
+fan-out, and each of them costs about 2.7 times its FF delay in setup at
+SS: after routing and the ECO stage's hold repair, the rebuild of commit
+a26c95c missed setup on this path by 22.1 ps in the flow and 36.3 ps at
+sign-off.
 
 Cause
 -----
 
-The port register groups are brought to the target at SS alone
-(``arrival_max_rise``). The reference register's clock runs through cells
-for most of its delay (a gate and two levels of buffers behind it), and
-arrives at FF after 0.58 of its SS time. The m_axis groups hang on a leaf
-(clkbuf_leaf_5_clk, 103 ps at FF) and a first delay buffer (60 ps at FF)
-whose delay is mostly the wire in front of them, which is as slow at FF as
-at SS. Balanced at SS, such a group comes out about 120 ps late at FF. The
-same mix may lie behind the symbol store's port group spread and behind the
-check processors' clock pins, which were 39 to 59 ps off the top's facing
+Two effects add up. The reference and the port groups share only the
+tree's root, so the 5% derate opens a gap of about 5% of each side's own
+delay at every corner (about 45 ps at SS here). And the port groups are
+brought to the target at SS alone (``arrival_max_rise``): the reference's
+clock passes a gate and two loaded levels of buffers, and arrives at FF
+after 0.52 of its SS time, while a group behind a chain of lightly loaded
+delay buffers arrives after about 0.63. Balanced at SS, such a group is
+late at FF, which is where tready's hold is lost. The same mix may lie
+behind the symbol store's port group spread and behind the check
+processors' clock pins, which were 39 to 59 ps off the top's facing
 registers after routing where the tree stage put them within 18 ps; that
 was not checked on their paths.
 
 A feed with repeaters every 60 um was tried on a copy of the placement
 (commit 72dec7d): no group of the top has a feed longer than that, so the
-tree came out the same, and the change was reverted (commit 9efcf5b). The
-wire that matters lies between the tree's upper levels and the leaf that
-feeds a group, not between the group and its feed.
+tree came out the same, and the change was reverted (commit 9efcf5b).
 
 Next
 ----
 
 - Balance each port group at both corners: measure the group and the
-  reference at FF as well as at SS, and give a group the mix of wire and
-  cells that the reference has (a feed from a driver whose own FF/SS ratio
-  matches, or delay buffers instead of wire).
+  reference at FF as well as at SS, and give a group the mix of cells and
+  loads that the reference has, or take the port groups' delay from the
+  same kind of gate and buffers.
+- Let the port registers share more of the reference's path (a common
+  branch below the root), which takes the derate off the shared part.
 - Until then, tready's hold at FF is bought with buffers whose setup cost
   the path cannot pay; the miss stays listed.
