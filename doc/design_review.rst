@@ -332,3 +332,60 @@ Second review of the specification
      - The order of a close push and clear is free, and a cut STATUS read
        loses its entry, which SEQUENCE shows.
      - Bench run overflow and reset_ctrl.
+
+Symbol store input hold budget
+------------------------------
+
+The store's inputs were given a hold budget of 60 ps in place of 40 ps
+(specification, section Boundary budgets). The change was reviewed from the
+requirements and the plan alone, with the plan's own numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The store's port groups miss the plan's 5 ps target (about 36 ps of
+       spread at SS and 28 ps at FF after routing). A store output launched
+       from a group 6 ps early changes 34 ps after the mean arrival, 6 ps
+       before the 40 ps that a check processor's input accepts.
+     - high
+     - None yet. The spread is the store's open setup item, and its cause is
+       traced in the run record Top: why m_axis_tready misses setup. The
+       section Clock trees now gives the measured spread instead of the
+       target alone, and the 60 ps is derived from it.
+     - Flat timing across the boundary at FF in both modes (lane_data and
+       drn_ paths into the check processors and the top); not yet run on a
+       build with the 60 ps budget.
+   * - S2
+     - In scan shift, chains 8 and 9 reach the store's scan_in pins from top
+       pins with no register between, and the plan names nobody for their
+       hold.
+     - medium
+     - The top's shift SDC gives every scan input a minimum delay of 0 ps
+       from the mean arrival, so the top's hold repair holds the store's
+       scan_in to the store's requirement. The plan now says so.
+     - Flat timing in shift mode at FF.
+   * - S3
+     - Not every path into the store has hundreds of ps of setup to spare:
+       CP3's fix_ bus is the path that the top's 532 ps was sized on, and
+       the short fix_ paths across the main channel need about two hold
+       buffers a bit, which the sizes do not count.
+     - low
+     - The claim is replaced by what holds the 20 ps on each kind of path.
+       The hold buffers fall inside the top's placed cells that the targets
+       check counts.
+     - Flat timing setup at SS on the fix_ paths; the top's cell count in
+       scripts/check_targets.tcl.
+   * - S4
+     - The budget table lists setup only, the section Clock trees still gave
+       the 5 ps target as met, and the flat run was cited without a figure.
+     - low
+     - The section Clock trees is corrected. The flat figures are quoted in
+       the README with the run that made them once it has run.
+     - README.

@@ -550,11 +550,17 @@ earliest. Its port registers spread about 36 ps at SS and 28 ps at FF
 after routing, wider than the window that a 40 ps budget leaves an input
 without hold delay, and each ps of hold that a buffer buys there at FF costs
 about 2.7 ps of the input's setup at SS. The other 20 ps are held outside,
-on the top's wires and by its repair, where every path into the store (a
-check processor's output or a top register, a wire and the store's pin)
-has hundreds of ps of setup to spare at SS. Flat timing across the
-boundary judges it (run record Store: input hold budget at 60 ps and an
-ECO route that converges).
+on the top's wires and by its hold repair, which times the store's view
+with the store's own hold requirement at each pin. Most paths into the
+store (a top register, or a check processor's output and a long wire) have
+setup to spare. The short fix_ paths across the main channel get their
+20 ps from hold buffers, about two a bit, and the longest, CP3's fix_ bus,
+from its wire or from buffers whose setup cost the flat run shows. In scan shift the top's scan inputs may change 0 ps after the
+mean arrival, and the top holds the store's scan_in pins to the store's
+requirement in the same way. Flat timing across the boundary, in both
+modes at SS and FF, judges all of it (run record Store: input hold budget
+at 60 ps and an ECO route that converges). The store's outputs keep the
+40 ps that every partition output gives.
 
 Clock trees
 ~~~~~~~~~~~
@@ -572,9 +578,14 @@ arrival at the registers, which every budget counts from.
   port, leave their leaves in groups of up to 16 within 20 um. Each group
   gets a leaf buffer of its own at the group, fed from the nearest driver of
   the tree that is early enough, and delay buffers bring it within 5 ps of
-  the mean arrival. At the store, whose port registers had hung 60 ps late
-  on wire-heavy leaves, the 59 groups came to 254 to 274 ps against a mean
-  of 260 ps.
+  the mean arrival at SS. Groups far from an early driver miss that target.
+  At the store the 59 groups came to 262 to 283 ps at the tree against a
+  mean of 260.5 ps, and 255 to 291 ps at SS and 124 to 152 ps at FF after
+  routing, and the window that this leaves the store's inputs is why their
+  hold budget is 60 ps (section Boundary budgets). The target is set at SS
+  alone, so a group whose delay scales differently from the reference
+  register's is off at FF (run record Top: why m_axis_tready misses
+  setup).
 - At the top, a clock gate whose registers arrive late against the free
   registers' mean is fed from an earlier driver, and one whose registers are
   early takes delay buffers ahead of it. The m_axis_ port registers sit
