@@ -11,22 +11,30 @@ times, symbol_store) in ASAP7.
 
 ![Top level after routing](doc/layout.png)
 
-The design is **not signed off**. Figures below come from the rebuild of
-every level at commit a26c95c (run record `runs/rebuild_a26c95c.rst`),
-with the sign-off runs of that build. check_proc is signed off (SIGNOFF
-PASS, setup +7.6 ps at SS, hold +5.2 ps at FF), now with the clock
-transition that the top's tree gives its clock pin and a hold margin at its
-register files. The symbol store misses setup (-92.2 ps at SS) and its
-IR-drop share (1.07%), after three attempts at its input window, each with
-its record. The top now passes routing, DRC, LVS, IR drop (0.70% against
-1.5%), crossings and structure, and misses setup by 36.3 ps (m_axis_tready
-into the output register slice), clock slew at 2 pins and signal slew at 3.
-Flat timing on the final databases misses setup by 11.2 ps and hold by
-3.1 ps (was -80.4 and -7.9). Revision B's check_proc ECO on this build (89 cells added, 0 moved)
-passes equivalence, its frozen table, goals and slack and fails sign-off
-on slew at 60 of its new pins; the top's ECO has not run on it, and `make signoff` has not yet run from a clean checkout. The RTL is frozen
-as of commit da2535e, with the changes listed in the specification's RTL
-freeze section. Sign-off figures are in `runs/signoff.csv`.
+The design is **not signed off**. The top's figures come from the rebuild
+of every level at commit a26c95c (run record `runs/rebuild_a26c95c.rst`),
+with the sign-off runs of that build. The symbol store's come from its
+build at commit 9efcf5b: inputs may change 60 ps after the mean clock
+arrival (the top holds the other 20 ps, specification section Boundary
+budgets), and the ECO stage now routes the whole store again in detail
+from its guides, which converged to 0 markers where the incremental route
+stopped on pins without an access point (`runs/store_eco_route.rst`). Its
+sign-off run passes every check but setup (-36.4 ps at SS, 330 endpoints,
+was -92.2 ps) and its IR-drop share (1.07%); hold is +4.5 ps at FF. The
+top misses setup by 36.3 ps from m_axis_tready, whose port registers are
+balanced at SS alone and come out late against the budget's reference
+register at FF (`runs/top_port_groups.rst`), clock slew at 2 pins and
+signal slew at 3. Flat timing on the a26c95c databases missed setup by
+11.2 ps and hold by 3.1 ps, and has not run on the store's new build.
+Revision B's check_proc ECO now repairs slew on its patch's nets and
+passes every check of its sign-off run (on the build of commit ec31d04);
+the top's ECO has not run on a rebuilt revision A. One `make signoff` from a
+clean clone was started at commit dcf5872 and stopped after 1 h 47 min: on
+this machine, about half as fast as the one of the a26c95c rebuild, the
+whole run needs about five hours, and its store ECO had hit the route
+failure that commit 9efcf5b fixes. The RTL is frozen as of commit da2535e,
+with the changes listed in the specification's RTL freeze section.
+Sign-off figures are in `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -37,12 +45,12 @@ freeze section. Sign-off figures are in `runs/signoff.csv`.
 | Landing, first read to last correction | 80 cycles | 72 | bench workload run |
 | Setup at SS, check_proc | 0 ps | +7.6 (both modes) | sign-off, `runs/check_proc_context.rst` |
 | Hold at FF, check_proc | 0 ps | +5.2 (both modes) | sign-off |
-| Setup at SS, symbol_store | 0 ps | -92.2 (356 endpoints, all inputs) | sign-off, `runs/store_target_offset.rst` |
-| Hold at FF, symbol_store | 0 ps | +1.0 | sign-off, `runs/store_target_offset.rst` |
+| Setup at SS, symbol_store | 0 ps | -36.4 (330 endpoints, TNS -3.41 ns), commit 9efcf5b | sign-off, `runs/store_eco_route.rst` |
+| Hold at FF, symbol_store | 0 ps | +4.5, commit 9efcf5b | sign-off, `runs/store_eco_route.rst` |
 | Setup at SS, gldpc_decoder | 0 ps | -36.3 (29 endpoints) | sign-off, `runs/rebuild_a26c95c.rst` |
 | Hold at FF, gldpc_decoder | 0 ps | +3.3 (both modes) | sign-off |
 | Flat timing, functional | 0 ps | setup -11.2 SS, hold -3.1 FF (shift hold -3.1) | `scripts/flat_timing.tcl`, `runs/rebuild_a26c95c.rst` |
-| Static IR drop, per level's share | 1.0% partitions, 1.5% top | within share at check_proc, 1.07% symbol_store, 0.70% top | sign-off |
+| Static IR drop, per level's share | 1.0% partitions, 1.5% top | within share at check_proc, 1.07% symbol_store (commit 9efcf5b), 0.70% top | sign-off |
 | Power on the workload at TT | | 23.2 mW check_proc, 133.5 mW symbol_store, 230.1 mW top with its partitions | sign-off |
 | Routing | clean | 0 violations at every level | sign-off, `runs/rebuild_a26c95c.rst` |
 | DRC | no error beyond a stock block's | 0 at every level | sign-off |
@@ -57,14 +65,15 @@ freeze section. Sign-off figures are in `runs/signoff.csv`.
 | Mutants caught | 26 of 30 all, 14 of 20 control | 26 of 30, 18 of 20 | CI |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
-the store's input window (its port register groups spread 36 ps against a
-window about 20 ps wide, and hold bought at FF costs 2.7 times as much
-setup at SS; a fourth attempt with a 60 ps input hold budget reached
--34.0 ps in the flow but its ECO route did not converge), its drop at the
-banks' clock delay chains; the top's setup at m_axis_tready, clock and
-signal slew; flat timing; the partitions' clock arrival against the top's
-facing registers (check_targets); revision B's ECOs on the rebuilt
-revision A; and one `make signoff` from a clean checkout.
+the store's input setup (its port register groups spread 36 ps at SS and
+28 ps at FF, five attempts each with its record) and its drop at the
+banks' clock delay chains; the top's setup at m_axis_tready, whose cause
+the record `runs/top_port_groups.rst` traces to port groups balanced at SS
+alone, and its clock and signal slew; flat timing and the partitions'
+clock arrival against the top's facing registers (check_targets) on the
+new store build; revision B's top ECO on a rebuilt revision A; and one
+`make signoff` from a clean checkout, which on this machine needs about
+five hours.
 
 Revision B changes two levels by ECOs on revision A's finished databases
 (specification, section Revision B). The symbol store is the same in both
