@@ -49,6 +49,11 @@ symbol_store    eco         -81.7       -15,390      +1.0       -         0     
 gldpc_decoder   cts         -0.7        -1           +1.8       -         -      -          rebuild_a26c95c.rst
 gldpc_decoder   route       -9.4        -13          -15.8      0         0      -          rebuild_a26c95c.rst
 gldpc_decoder   eco         -22.1       -190         +3.3       -         0      1,978      rebuild_a26c95c.rst
+check_proc      eco         +4.9        0            +5.2       -         0      3,243      store_eco_route.rst
+symbol_store    route       -15.9       -319         -2.2       0         0      3,323      store_eco_route.rst
+symbol_store    eco         -28.0       -1,122       +4.5       -         0      3,344      store_eco_route.rst
+check_proc      eco         +4.9        0            +4.7       -         0      3,243      store_eco_route.rst
+gldpc_decoder   cts         -5.4        -8           +1.7       -         -      1,933      top_port_groups.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock

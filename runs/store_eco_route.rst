@@ -137,3 +137,30 @@ The inputs' setup is still short. The routed database's own miss
 (-15.9 ps) grew by 12 ps through the full detailed route and the hold
 buffers. The port registers still spread 36 ps at SS and 28 ps at FF
 (record Top: why m_axis_tready misses setup gives a likely cause).
+
+The same ECO stage on check_proc's routed database of the clean clone kept
+its incremental route (35 nets, 0 markers), with setup +4.9 ps and hold
++4.7 ps in the flow (+5.2 ps before the two-pass hold repair).
+
+Sign-off
+--------
+
+``signoff run`` on the store's build of commit 9efcf5b::
+
+    OPEN  slack   fail setup/func/SS: -0.036404 ns (at least 0), fix_data[59] to u_arbiter.fix_data_pin[59]_reg/D; 330 of 10954 endpoints miss, by 3.406 ns in all
+    OPEN  ir      fail drop/VDD: 1.0704 % (at most 1), 7.49 mV at g_bank[2].u_bank.u_macro_clock_delay_8_buffer
+
+==============================  ==================  ==================
+Figure (sign-off)               Rebuild of a26c95c  Commit 9efcf5b
+==============================  ==================  ==================
+Setup WNS at SS                 -92.2 ps            -36.4 ps
+Setup TNS at SS                 -19.0 ns (356)      -3.41 ns (330)
+Setup WNS at TT                 -32.2 ps            +1.5 ps
+Hold WNS at FF                  +1.0 ps             +4.5 ps
+Electrical                      pass                pass
+IR drop, VDD / VSS              1.07% / 1.06%       1.07% / 1.06%
+==============================  ==================  ==================
+
+Every other check of the run passes. The top has not yet been timed with
+this store: the top's hold repair must now hold the store's inputs 20 ps
+longer, and flat timing has to show it.
