@@ -140,7 +140,9 @@ buffers. The port registers still spread 36 ps at SS and 28 ps at FF
 
 The same ECO stage on check_proc's routed database of the clean clone kept
 its incremental route (35 nets, 0 markers), with setup +4.9 ps and hold
-+4.7 ps in the flow (+5.2 ps before the two-pass hold repair).
++4.7 ps in the flow (+5.2 ps before the two-pass hold repair). Its whole
+sign-off run gives SIGNOFF PASS, setup +7.6 ps at SS and hold +4.7 ps at
+FF.
 
 Sign-off
 --------

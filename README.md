@@ -13,8 +13,9 @@ times, symbol_store) in ASAP7.
 
 The design is **not signed off**. The top's figures come from the rebuild
 of every level at commit a26c95c (run record `runs/rebuild_a26c95c.rst`),
-with the sign-off runs of that build. The symbol store's come from its
-build at commit 9efcf5b: inputs may change 60 ps after the mean clock
+with the sign-off runs of that build. check_proc is signed off on its build
+of commit 9efcf5b (SIGNOFF PASS, setup +7.6 ps at SS, hold +4.7 ps at FF).
+The symbol store's figures come from its build at the same commit: inputs may change 60 ps after the mean clock
 arrival (the top holds the other 20 ps, specification section Boundary
 budgets), and the ECO stage now routes the whole store again in detail
 from its guides, which converged to 0 markers where the incremental route
@@ -43,8 +44,8 @@ Sign-off figures are in `runs/signoff.csv`.
 | Frame, three iterations, sustained | 900 cycles | 889 | bench workload run |
 | Iteration | 300 cycles | 296 | bench workload run |
 | Landing, first read to last correction | 80 cycles | 72 | bench workload run |
-| Setup at SS, check_proc | 0 ps | +7.6 (both modes) | sign-off, `runs/check_proc_context.rst` |
-| Hold at FF, check_proc | 0 ps | +5.2 (both modes) | sign-off |
+| Setup at SS, check_proc | 0 ps | +7.6 (both modes), commit 9efcf5b | sign-off, `runs/store_eco_route.rst` |
+| Hold at FF, check_proc | 0 ps | +4.7 (both modes), commit 9efcf5b | sign-off |
 | Setup at SS, symbol_store | 0 ps | -36.4 (330 endpoints, TNS -3.41 ns), commit 9efcf5b | sign-off, `runs/store_eco_route.rst` |
 | Hold at FF, symbol_store | 0 ps | +4.5, commit 9efcf5b | sign-off, `runs/store_eco_route.rst` |
 | Setup at SS, gldpc_decoder | 0 ps | -36.3 (29 endpoints) | sign-off, `runs/rebuild_a26c95c.rst` |
