@@ -151,3 +151,34 @@ check_proc_b; the rows now come from this run's figures. The slew misses
 are the ECO script's: it places the patch's gates as synthesis mapped them
 and repairs no slew on their nets. The top's revision B ECO was not run on
 this rebuild.
+
+check_proc with slew repair on the patch's nets
+-----------------------------------------------
+
+The ECO script now repairs slew on the nets that a new cell touches, with
+every other net and every cell of revision A held by dont_touch, before it
+legalizes the new cells. On check_proc's build of commit 9efcf5b
+(``make check_proc_b``, four threads)::
+
+    [INFO FLW-0091] 9 buffers added on the patch's nets for slew
+
+=============================  ==================  ==================
+Figure                         Rebuild of a26c95c  Commit 9efcf5b
+=============================  ==================  ==================
+cells added                    89                  98
+cells removed                  86                  86
+cells moved                    0                   0
+nets routed again              187                 196
+setup WNS at SS (flow)         +5.2 ps             +5.3 ps
+hold WNS at FF (flow)          +5.5 ps             +4.7 ps
+slew misses (sign-off)         60, worst 403 ps    0
+setup WNS at SS (sign-off)     +7.7 ps             +7.9 ps
+hold WNS at FF (sign-off)      +5.2 ps             +4.7 ps
+verdict                        SIGNOFF FAIL        SIGNOFF PASS
+=============================  ==================  ==================
+
+Equivalence with the resynthesized patched RTL, the frozen table (ports,
+pins, pin order, outline, clock tree), the goals (98 added, 0 moved, sum
+98 against 300), DRC, LVS and IR drop pass in the same run. The top's
+revision B ECO has not run on a rebuilt revision A in this build, and the
+scan shift of revision B's chains was not run on it.

@@ -54,6 +54,7 @@ symbol_store    route       -15.9       -319         -2.2       0         0     
 symbol_store    eco         -28.0       -1,122       +4.5       -         0      3,344      store_eco_route.rst
 check_proc      eco         +4.9        0            +4.7       -         0      3,243      store_eco_route.rst
 gldpc_decoder   cts         -5.4        -8           +1.7       -         -      1,933      top_port_groups.rst
+check_proc      eco_b       +5.3        0            +4.7       -         0      3,244      revision_b_eco.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock

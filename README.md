@@ -27,9 +27,10 @@ balanced at SS alone and come out late against the budget's reference
 register at FF (`runs/top_port_groups.rst`), clock slew at 2 pins and
 signal slew at 3. Flat timing on the a26c95c databases missed setup by
 11.2 ps and hold by 3.1 ps, and has not run on the store's new build.
-Revision B's check_proc ECO now repairs slew on its patch's nets and
-passes every check of its sign-off run (on the build of commit ec31d04);
-the top's ECO has not run on a rebuilt revision A. One `make signoff` from a
+Revision B's check_proc ECO now repairs slew on its patch's nets, and is
+signed off on the build of commit 9efcf5b (SIGNOFF PASS, 98 cells added,
+0 moved, equivalence proved, setup +7.9 ps, hold +4.7 ps); the top's ECO
+has not run on a rebuilt revision A. One `make signoff` from a
 clean clone was started at commit dcf5872 and stopped after 1 h 47 min: on
 this machine, about half as fast as the one of the a26c95c rebuild, the
 whole run needs about five hours, and its store ECO had hit the route
