@@ -103,7 +103,7 @@ run of every level. Other targets:
 | `make model` | the Murphi models of the store's ordering rules (needs the Debian package rumur) |
 | `make revb_rtl` | revision B's RTL and bench, the patches in `eco/` applied to a copy in `build/revb/src` |
 | `make check_proc_b`, `make gldpc_decoder_b` | revision B's ECO on revision A's finished database of that level, to GDS in `build/check_proc_b` and `build/gldpc_decoder_b` (the check processor's views too) |
-| `make signoff` | every level of revision A from a clean checkout to GDS and its views, revision B's two ECOs, `signoff run` on all five configurations and the project's own checks |
+| `make signoff` | every level of revision A from a clean checkout to GDS and its views, revision B's two ECOs, `signoff run` on all five configurations and the project's own checks on both revisions; about five hours on a 15-core machine at 2 GHz (`runs/store_eco_route.rst`) |
 | `make handoff`, `make handoff REVISION=B` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDCs of every level into `build/handoff/A` or `B` |
 | `python3 model/gen_cases.py` | the testbench cases in `tests/cases/`, from the reference model |
 
