@@ -2,40 +2,40 @@ name,figure,value
 check_proc,bench_frame_cycles,889
 check_proc,bench_iteration_cycles,296
 check_proc,bench_landing_cycles,72
-check_proc,cell_area_um2,3243.1
-check_proc,core_area_um2,6737.1
+check_proc,cell_area_um2,3243.15
+check_proc,core_area_um2,6737.13
 check_proc,die_area_um2,7446.3
 check_proc,excepted_endpoints,0
 check_proc,exceptions,2
-check_proc,hold_slack_ns,0.005239
+check_proc,hold_slack_ns,0.00471
 check_proc,period_ns,0.909
-check_proc,power_mw,23.244
-check_proc,setup_slack_ns,0.007613
+check_proc,power_mw,23.2438
+check_proc,setup_slack_ns,0.007598
 check_proc,synth_cells,21346
 check_proc,timed_endpoints,8778
-check_proc,wire_length_um,1.02e+05
+check_proc,wire_length_um,101999
 check_proc_b,bench_frame_cycles,889
 check_proc_b,bench_iteration_cycles,296
 check_proc_b,bench_landing_cycles,72
-check_proc_b,cell_area_um2,3243.2
-check_proc_b,core_area_um2,6737.1
+check_proc_b,cell_area_um2,3244.08
+check_proc_b,core_area_um2,6737.13
 check_proc_b,die_area_um2,7446.3
-check_proc_b,eco_cells,89
+check_proc_b,eco_cells,98
 check_proc_b,excepted_endpoints,0
 check_proc_b,exceptions,2
-check_proc_b,hold_slack_ns,0.005227
+check_proc_b,hold_slack_ns,0.004712
 check_proc_b,period_ns,0.909
-check_proc_b,power_mw,23.245
-check_proc_b,setup_slack_ns,0.007741
+check_proc_b,power_mw,23.2454
+check_proc_b,setup_slack_ns,0.007914
 check_proc_b,synth_cells,21369
 check_proc_b,timed_endpoints,8778
-check_proc_b,wire_length_um,1.0288e+05
+check_proc_b,wire_length_um,102878
 gldpc_decoder,bench_frame_cycles,889
 gldpc_decoder,bench_iteration_cycles,296
 gldpc_decoder,bench_landing_cycles,72
 gldpc_decoder,cell_area_um2,1978.3
-gldpc_decoder,core_area_um2,1.0195e+05
-gldpc_decoder,die_area_um2,1.0485e+05
+gldpc_decoder,core_area_um2,101950
+gldpc_decoder,die_area_um2,104850
 gldpc_decoder,excepted_endpoints,868
 gldpc_decoder,exceptions,12
 gldpc_decoder,hold_slack_ns,0.003309
@@ -45,19 +45,19 @@ gldpc_decoder,power_mw,230.09
 gldpc_decoder,setup_slack_ns,-0.036337
 gldpc_decoder,synth_cells,6961
 gldpc_decoder,timed_endpoints,14264
-gldpc_decoder,wire_length_um,1.8485e+05
+gldpc_decoder,wire_length_um,184850
 symbol_store,bench_frame_cycles,889
 symbol_store,bench_iteration_cycles,296
 symbol_store,bench_landing_cycles,72
-symbol_store,cell_area_um2,3390.1
-symbol_store,core_area_um2,15063
-symbol_store,die_area_um2,16226
+symbol_store,cell_area_um2,3343.57
+symbol_store,core_area_um2,15062.8
+symbol_store,die_area_um2,16226.1
 symbol_store,excepted_endpoints,0
 symbol_store,exceptions,2
-symbol_store,hold_slack_ns,0.001025
+symbol_store,hold_slack_ns,0.004531
 symbol_store,period_ns,0.909
-symbol_store,power_mw,133.47
-symbol_store,setup_slack_ns,-0.092157
+symbol_store,power_mw,133.443
+symbol_store,setup_slack_ns,-0.036405
 symbol_store,synth_cells,14872
 symbol_store,timed_endpoints,23114
-symbol_store,wire_length_um,2.6914e+05
+symbol_store,wire_length_um,264926
