@@ -93,3 +93,26 @@ Next
   branch below the root), which takes the derate off the shared part.
 - Until then, tready's hold at FF is bought with buffers whose setup cost
   the path cannot pay; the miss stays listed.
+
+After routing
+-------------
+
+The same build routed in 1 h 45 min at twelve threads beside other runs,
+to 0 markers. On extracted parasitics (before the ECO stage):
+
+=================================  ==================  ==================
+Figure (flow, SS setup, FF hold)   Rebuild of a26c95c  This build
+=================================  ==================  ==================
+Setup WNS routed, extracted        -9.4 ps             -21.1 ps (1 endpoint)
+Hold WNS routed, extracted         -15.8 ps            -30.9 ps (TNS -0.36 ns)
+Port register skew, SS / FF        -                   64.1 / 56.3 ps
+=================================  ==================  ==================
+
+The tready paths meet setup here (m_axis_tdata[8] +11.3 ps, the worst of
+them). The worst setup endpoint is u_input_stage.ready_reg, and the hold
+misses are scan inputs of the output stage's row buffers (21 endpoints, to
+-30.9 ps), the ld_data registers that face the store (32, to -5.8 ps),
+the input stage's spare data (29) and the control port's acknowledge
+synchronizer (-8.3 ps). The ld_data misses are the top's share of the
+store's new 60 ps input budget. The store's views in this build came from
+its routed database, before its ECO stage.
