@@ -111,8 +111,8 @@ Port register skew, SS / FF        -                   64.1 / 56.3 ps
 The tready paths meet setup here (m_axis_tdata[8] +11.3 ps, the worst of
 them). The worst setup endpoint is u_input_stage.ready_reg, and the hold
 misses are scan inputs of the output stage's row buffers (21 endpoints, to
--30.9 ps), the ld_data registers that face the store (32, to -5.8 ps),
+-30.9 ps), the D pins of the top's ld_data registers (32, to -5.8 ps),
 the input stage's spare data (29) and the control port's acknowledge
-synchronizer (-8.3 ps). The ld_data misses are the top's share of the
-store's new 60 ps input budget. The store's views in this build came from
-its routed database, before its ECO stage.
+synchronizer (-8.3 ps). None of them is a store pin. The store's views in
+this build came from its routed database, before its ECO stage, until the
+top's ECO stage, which read its final views.
