@@ -11,32 +11,32 @@ times, symbol_store) in ASAP7.
 
 ![Top level after routing](doc/layout.png)
 
-The design is **not signed off**. The top's figures come from the rebuild
-of every level at commit a26c95c (run record `runs/rebuild_a26c95c.rst`),
-with the sign-off runs of that build. check_proc is signed off on its build
-of commit 9efcf5b (SIGNOFF PASS, setup +7.6 ps at SS, hold +4.7 ps at FF).
-The symbol store's figures come from its build at the same commit: inputs may change 60 ps after the mean clock
-arrival (the top holds the other 20 ps, specification section Boundary
-budgets), and the ECO stage now routes the whole store again in detail
-from its guides, which converged to 0 markers where the incremental route
-stopped on pins without an access point (`runs/store_eco_route.rst`). Its
-sign-off run passes every check but setup (-36.4 ps at SS, 330 endpoints,
-was -92.2 ps) and its IR-drop share (1.07%); hold is +4.5 ps at FF. The
-top misses setup by 36.3 ps from m_axis_tready, whose port registers are
-balanced at SS alone and come out late against the budget's reference
-register at FF (`runs/top_port_groups.rst`), clock slew at 2 pins and
-signal slew at 3. Flat timing on the a26c95c databases missed setup by
-11.2 ps and hold by 3.1 ps, and has not run on the store's new build.
-Revision B's check_proc ECO now repairs slew on its patch's nets, and is
-signed off on the build of commit 9efcf5b (SIGNOFF PASS, 98 cells added,
-0 moved, equivalence proved, setup +7.9 ps, hold +4.7 ps); the top's ECO
-has not run on a rebuilt revision A. One `make signoff` from a
-clean clone was started at commit dcf5872 and stopped after 1 h 47 min: on
-this machine, about half as fast as the one of the a26c95c rebuild, the
-whole run needs about five hours, and its store ECO had hit the route
-failure that commit 9efcf5b fixes. The RTL is frozen as of commit da2535e,
-with the changes listed in the specification's RTL freeze section.
-Sign-off figures are in `runs/signoff.csv`.
+The design is **not signed off**. The top's figures come from the rebuild of
+every level at commit a26c95c (run record `runs/rebuild_a26c95c.rst`), with
+the sign-off runs of that build. check_proc is signed off on its build of
+commit 9efcf5b (SIGNOFF PASS, setup +7.6 ps at SS, hold +4.7 ps at FF). The
+symbol store's figures come from its build at the same commit: inputs may
+change 60 ps after the mean clock arrival (the top holds the other 20 ps,
+specification section Boundary budgets), and the ECO stage now routes the
+whole store again in detail from its guides, which converged to 0 markers
+where the incremental route stopped on pins without an access point
+(`runs/store_eco_route.rst`). Its sign-off run passes every check but setup
+(-36.4 ps at SS, 330 endpoints, was -92.2 ps) and its IR-drop share (1.07%);
+hold is +4.5 ps at FF. The top misses setup by 36.3 ps from m_axis_tready,
+whose port registers are balanced at SS alone and come out late against the
+budget's reference register at FF (`runs/top_port_groups.rst`), clock slew
+at 2 pins and signal slew at 3. Flat timing on the a26c95c databases missed
+setup by 11.2 ps and hold by 3.1 ps, and has not run on the store's new
+build. Revision B's check_proc ECO now repairs slew on its patch's nets, and
+is signed off on the build of commit 9efcf5b (SIGNOFF PASS, 98 cells added,
+0 moved, equivalence proved, setup +7.9 ps, hold +4.7 ps); the top's ECO has
+not run on a rebuilt revision A. One `make signoff` from a clean clone was
+started at commit dcf5872 and stopped after 1 h 47 min: on this machine,
+about half as fast as the one of the a26c95c rebuild, the whole run needs
+about five hours, and its store ECO had hit the route failure that commit
+9efcf5b fixes. The RTL is frozen as of commit da2535e, with the changes
+listed in the specification's RTL freeze section. Sign-off figures are in
+`runs/signoff.csv`.
 
 ## Targets and results
 
