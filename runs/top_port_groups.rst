@@ -116,3 +116,17 @@ the input stage's spare data (29) and the control port's acknowledge
 synchronizer (-8.3 ps). None of them is a store pin. The store's views in
 this build came from its routed database, before its ECO stage, until the
 top's ECO stage, which read its final views.
+
+The ECO stage of commit 9efcf5b on this routed top, with the store's final
+views: no surplus hold buffer, one clock driver one size larger for slew,
+76 hold buffers for real misses and 224 more for the margin, 707 nets
+routed again. Its incremental detailed route went from 889 to 197 markers
+and then stopped on a pin without an access point, as at the store, and
+the stage fell back to the full detailed route::
+
+    [INFO FLW-0074] 1 clock drivers one size larger for slew: clkbuf_leaf_20_clk_regs {BUFx12f_ASAP7_75t_L 77.4 ps}
+    [ERROR DRT-1231] Pin u_control_regs.reset_age\[1\]_reg/SI does not have access point
+    [WARNING FLW-0072] u_control_regs.reset_age\[1\]_reg/SI had no access point; 11762 nets lose their wires for a full detailed route
+
+That route had not ended when this record was written, so the build has no
+ECO figures and no sign-off run.
