@@ -129,7 +129,7 @@ Setup WNS after the ECO stage      -81.7 ps           -34.0 ps           -28.0 p
 Setup TNS after the ECO stage      -15.4 ns           -3.4 ns            -1.12 ns
 Hold WNS after the ECO stage       +1.0 ps            +5.0 ps            +4.5 ps
 Detailed-route markers after ECO   0                  2,246              0
-Slew or capacitance misses, flow   0                  -                  0
+Slew or capacitance misses, flow   -                  -                  0
 Port registers after the ECO, SS   265.6 to 301.6 ps  -                  255.0 to 291.2 ps
 =================================  =================  =================  =================
 
