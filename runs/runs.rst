@@ -55,6 +55,8 @@ symbol_store    eco         -28.0       -1,122       +4.5       -         0     
 check_proc      eco         +4.9        0            +4.7       -         0      3,243      store_eco_route.rst
 gldpc_decoder   cts         -5.4        -8           +1.7       -         -      1,933      top_port_groups.rst
 check_proc      eco_b       +5.3        0            +4.7       -         0      3,244      revision_b_eco.rst
+gldpc_decoder   cts         -12.1       -12          -4.7       -         -      1,952      top_reset_group.rst
+gldpc_decoder   cts         -18.8       -19          -4.4       -         -      1,951      top_reset_group.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock
