@@ -177,6 +177,68 @@ if {[sta::worst_slack_scene SS max] < 0} {
 # that already missed.
 repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5 -max_utilization 90
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5 -max_utilization 90
+# A buffer that the repairs put at the middle of a long net can land over a
+# partition or a macro, where no row lies within the legalizer's reach: at
+# the top, a slew buffer over a partition stopped the stage (DPL-0036). Such
+# a cell first goes to the nearest point of a row outside every block,
+# before the fill goes back around the new cells.
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc inside_block {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set free_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [$box yMin]
+  if {![inside_block $cx $cy $block_boxes]} {
+    lappend free_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set moved_off_blocks {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original_cells $name] || ![$inst isPlaced]} continue
+  lassign [$inst getLocation] x y
+  set on_row 0
+  foreach row $free_rows {
+    lassign $row x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set on_row 1
+      break
+    }
+  }
+  if {$on_row && ![inside_block $x $y $block_boxes]} continue
+  set best ""
+  set width [[$inst getMaster] getWidth]
+  foreach row $free_rows {
+    lassign $row x0 y0 x1 y1
+    set nx [expr {min(max($x, $x0), $x1 - $width)}]
+    if {[inside_block $nx $y0 $block_boxes]} continue
+    set distance [expr {abs($nx - $x) + abs($y0 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $nx $y0]
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    lappend moved_off_blocks [format "%s %.1f um" $name [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+utl::info FLW 77 "[llength $moved_off_blocks] new cells off rows moved to the nearest free row: $moved_off_blocks"
+
 # The old fill goes back, except within 5 um along the row and four rows of
 # a new or resized cell, where the legalizer needs room, and the fill is
 # locked with the unchanged cells. filler_placement then fills only the gaps
