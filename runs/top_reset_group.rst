@@ -5,7 +5,7 @@ Two changes were tried on a copy of the top's tree stage, from the flow of
 commit 293c7ba, with the partitions' final views of the builds of commit
 9efcf5b (the same flow for the partitions). Each run redid only the tree
 stage, at four threads, from the same placement. Neither change is in the
-flow of commit 293c7ba.
+committed flow.
 
 The reset pin as a port group
 -----------------------------
@@ -25,7 +25,8 @@ In the run of commit dcf5872 (record Top: why m_axis_tready misses setup)
 the same group came out within the others (476.1 to 495.8 ps): where it
 lands follows from the placement. The change leaves the ports named in
 ``cts_port_group_skip`` (rst_n and ctrl_rst_n at the top) out of the
-groups, so that their synchronizers stay on the tree.
+groups, so that their synchronizers stay on the tree (setting
+``cts_port_group_skip``, tried on the copy only).
 
 =====================================  ==============  ==============
 Figure at the tree stage (flow)        As committed    Reset pins out
@@ -67,6 +68,48 @@ qualifies in the first pass too (``hold3414`` between m_axis_tready and its
 port buffer). The change was dropped. The loss that the record Top: why
 m_axis_tready misses setup describes comes later, from hold buffers that
 the routed stages add once those paths have no setup left.
+
+The copy's later stages
+-----------------------
+
+The copy with the reset pins out went on through routing at six threads
+(1 h 17 min beside the release run's partitions):
+
+=====================================  ==============
+Figure (flow, SS setup, FF hold)       Reset pins out
+=====================================  ==============
+Setup WNS at global route, repair      -20.8 ps
+Hold WNS at global route, repair       -1.6 ps
+Setup WNS routed, extracted            +16.2 ps
+Hold WNS routed, extracted             -16.3 ps (TNS -81.6 ps)
+Port register arrivals routed, SS      408.2-499.8 ps
+=====================================  ==============
+
+Its ECO stage then stopped on the legalizer::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire6383
+    [ERROR DPL-0036] Detailed placement failed.
+
+wire6383 is a slew buffer that repair_design put at the middle of a long
+net, over a partition, where no row lies within the legalizer's reach
+(500 sites, 100 rows). Moving such cells to the nearest free row after the
+fill had gone back did not serve: the restored fill, placed around the
+cell's first location, left no room at the new one. Moved before the fill
+goes back (commit c1b8f79), four cells went to a row, wire6383 29.8 um,
+and legalization passed::
+
+    [INFO FLW-0077] 4 new cells off rows moved to the nearest free row: {hold6407 1.0 um} {wire6390 4.6 um} {wire6383 29.8 um} {wire6379 3.3 um}
+
+The incremental detailed route went from 947 markers after its first pass
+into a third, then stopped on a pin without an access point, and the stage
+fell back to the full detailed route::
+
+    [ERROR DRT-1231] Pin u_output_stage.g_buffer\[1\].g_byte\[92\].stored\[1\]_reg/D does not have access point
+    [WARNING FLW-0072] u_output_stage.g_buffer\[1\].g_byte\[92\].stored\[1\]_reg/D had no access point; 12888 nets lose their wires for a full detailed route
+
+The copy was stopped there, at 05:51, to leave the cores to the release
+run's top (record Release 1.0), so it has no ECO figures.
 
 Store: delay links of half the drive
 ====================================
