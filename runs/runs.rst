@@ -57,6 +57,13 @@ gldpc_decoder   cts         -5.4        -8           +1.7       -         -     
 check_proc      eco_b       +5.3        0            +4.7       -         0      3,244      revision_b_eco.rst
 gldpc_decoder   cts         -12.1       -12          -4.7       -         -      1,952      top_reset_group.rst
 gldpc_decoder   cts         -18.8       -19          -4.4       -         -      1,951      top_reset_group.rst
+gldpc_decoder   route       +16.2       0            -16.3      0         1      2,066      top_reset_group.rst
+check_proc      route       -24.8       -50          +2.7       0         0      3,241      release_1_0.rst
+check_proc      eco         +4.9        0            +4.7       -         0      3,243      release_1_0.rst
+symbol_store    route       -29.0       -719         +0.5       0         0      3,313      release_1_0.rst
+symbol_store    eco         -29.5       -1,051       +4.4       -         0      3,330      release_1_0.rst
+gldpc_decoder   cts         -25.6       -80          -9.6       -         -      1,974      release_1_0.rst
+gldpc_decoder   route       +17.7       0            -42.3      0         0      2,020      release_1_0.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock
