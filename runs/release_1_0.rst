@@ -53,3 +53,46 @@ IR drop 1.07% (7.49 mV) against its 1.0% share; DRC 0 errors, LVS pass;
 19,984 placed cells. The flow's ECO stage fell back to the full detailed
 route (20,385 nets) and converged; its own figures were -29.5 ps of setup
 and +4.4 ps of hold.
+
+The top
+-------
+
+The top's tree stage put its partitions within 11.3 ps of their targets
+and its ten port register groups between 511.1 and 531.5 ps against a mean
+arrival of 523.4 ps. In this build the reset pin's group lies among the
+others (record Top: the reset pin's port group). Routing converged to 0
+markers in five passes of its detailed route (68 minutes at twelve
+threads), with setup met and hold left to the ECO stage:
+
+=================================  ==================
+Figure (flow, SS setup, FF hold)   Release run
+=================================  ==================
+Setup WNS after the tree           -25.6 ps
+Hold WNS after the tree            -9.6 ps
+Setup WNS at global route, repair  +14.6 ps
+Hold WNS at global route, repair   +4.8 ps
+Setup WNS routed, extracted        +17.7 ps
+Hold WNS routed, extracted         -42.3 ps (TNS -0.59 ns)
+Port registers routed, SS          454.7-503.3 ps
+=================================  ==================
+
+The ECO stage resized two clock drivers for slew, one of them a second
+level buffer of the register tree whose net reaches
+u_status_unit.status_fail[0]_reg 141 um away at 330.5 ps of slew (the same
+register as in the open clock slew item), and added 27 slew buffers and
+253 hold buffers. Its incremental detailed route stopped on a pin without
+an access point, as in the copy, and the full detailed route of 12,038
+nets from their guides then stayed at 227 markers from its fifth pass to
+its twentieth::
+
+    [ERROR DRT-1231] Pin u_output_stage.g_buffer\[1\].g_byte\[121\].stored\[0\]_reg/SE does not have access point
+    [WARNING FLW-0072] u_output_stage.g_buffer\[1\].g_byte\[121\].stored\[0\]_reg/SE had no access point; 12038 nets lose their wires for a full detailed route
+    [WARNING FLW-0073] 133 nets at the route's markers are routed again: _00156_ _00355_ _00623_ ...
+
+Of the 227 markers 175 are metal spacing and 28 shorts. 126 lie between a
+supply net and a clock net, the roots of the output stage's fill gate
+trees and of the register tree, which are routed on the tree's rule of
+double spacing.
+Each further attempt routes the marked nets again, but the router starts
+each call with a pass over the whole die (22 minutes here, to 1,196
+markers).

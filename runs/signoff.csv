@@ -49,15 +49,15 @@ gldpc_decoder,wire_length_um,184850
 symbol_store,bench_frame_cycles,889
 symbol_store,bench_iteration_cycles,296
 symbol_store,bench_landing_cycles,72
-symbol_store,cell_area_um2,3343.57
+symbol_store,cell_area_um2,3329.68
 symbol_store,core_area_um2,15062.8
 symbol_store,die_area_um2,16226.1
 symbol_store,excepted_endpoints,0
 symbol_store,exceptions,2
-symbol_store,hold_slack_ns,0.004531
+symbol_store,hold_slack_ns,0.004365
 symbol_store,period_ns,0.909
-symbol_store,power_mw,133.443
-symbol_store,setup_slack_ns,-0.036405
+symbol_store,power_mw,133.439
+symbol_store,setup_slack_ns,-0.03859
 symbol_store,synth_cells,14872
 symbol_store,timed_endpoints,23114
-symbol_store,wire_length_um,264926
+symbol_store,wire_length_um,265734

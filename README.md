@@ -11,30 +11,23 @@ times, symbol_store) in ASAP7.
 
 ![Top level after routing](doc/layout.png)
 
-The design is **not signed off**. The top's figures come from the rebuild of
-every level at commit a26c95c (run record `runs/rebuild_a26c95c.rst`), with
-the sign-off runs of that build. check_proc is signed off on its build of
-commit 9efcf5b (SIGNOFF PASS, setup +7.6 ps at SS, hold +4.7 ps at FF). The
-symbol store's figures come from its build at the same commit: inputs may
-change 60 ps after the mean clock arrival (the top holds the other 20 ps,
-specification section Boundary budgets), and the ECO stage now routes the
-whole store again in detail from its guides, which converged to 0 markers
-where the incremental route stopped on pins without an access point
-(`runs/store_eco_route.rst`). Its sign-off run passes every check but setup
-(-36.4 ps at SS, 330 endpoints, was -92.2 ps) and its IR-drop share (1.07%);
-hold is +4.5 ps at FF. The top misses setup by 36.3 ps from m_axis_tready,
-whose port registers are balanced at SS alone and come out late against the
-budget's reference register at FF (`runs/top_port_groups.rst`), clock slew
-at 2 pins and signal slew at 3. Flat timing on the a26c95c databases missed
-setup by 11.2 ps and hold by 3.1 ps, and has not run on the store's new
-build. Revision B's check_proc ECO now repairs slew on its patch's nets, and
-is signed off on the build of commit 9efcf5b (SIGNOFF PASS, 98 cells added,
-0 moved, equivalence proved, setup +7.9 ps, hold +4.7 ps); the top's ECO has
-not run on a rebuilt revision A. One `make signoff` from a clean clone was
-started at commit dcf5872 and stopped after 1 h 47 min: on this machine,
-about half as fast as the one of the a26c95c rebuild, the whole run needs
-about five hours, and its store ECO had hit the route failure that commit
-9efcf5b fixes. The RTL is frozen as of commit da2535e, with the changes
+The design is **not signed off**. One `make signoff` from a fresh clone of
+commit 293c7ba, meant as release 1.0, did not end (`runs/release_1_0.rst`).
+It built both partitions, signed off check_proc
+(SIGNOFF PASS, setup +7.6 ps at SS, hold +4.7 ps at FF) and left the symbol
+store open on input setup (-38.6 ps at SS, 337 endpoints) and on its IR-drop
+share (1.07%), each after the attempts listed in `signoff/pending`. The top
+routed to 0 markers with setup met (+17.7 ps in the flow), but its ECO
+stage's detailed route, which fell back to a full route on a pin without an
+access point, stayed at 227 markers, and the run was stopped in that
+stage. The top's sign-off figures therefore still come
+from the rebuild of commit a26c95c (`runs/rebuild_a26c95c.rst`): setup
+-36.3 ps at SS from m_axis_tready, clock slew at 2 pins, signal slew at 3,
+and flat timing -11.2 ps of setup and -3.1 ps of hold. Revision B's
+check_proc ECO is signed off on the build of commit 9efcf5b (SIGNOFF PASS,
+98 cells added, 0 moved, equivalence proved); the top's ECO has not run on
+a rebuilt revision A. No hand-off views and no release tag come from that
+run. The RTL is frozen as of commit da2535e, with the changes
 listed in the specification's RTL freeze section. Sign-off figures are in
 `runs/signoff.csv`.
 
@@ -45,14 +38,14 @@ listed in the specification's RTL freeze section. Sign-off figures are in
 | Frame, three iterations, sustained | 900 cycles | 889 | bench workload run |
 | Iteration | 300 cycles | 296 | bench workload run |
 | Landing, first read to last correction | 80 cycles | 72 | bench workload run |
-| Setup at SS, check_proc | 0 ps | +7.6 (both modes), commit 9efcf5b | sign-off, `runs/store_eco_route.rst` |
-| Hold at FF, check_proc | 0 ps | +4.7 (both modes), commit 9efcf5b | sign-off |
-| Setup at SS, symbol_store | 0 ps | -36.4 (330 endpoints, TNS -3.41 ns), commit 9efcf5b | sign-off, `runs/store_eco_route.rst` |
-| Hold at FF, symbol_store | 0 ps | +4.5, commit 9efcf5b | sign-off, `runs/store_eco_route.rst` |
+| Setup at SS, check_proc | 0 ps | +7.6 (both modes), release run of commit 293c7ba | sign-off, `runs/release_1_0.rst` |
+| Hold at FF, check_proc | 0 ps | +4.7 (both modes), release run | sign-off |
+| Setup at SS, symbol_store | 0 ps | -38.6 (337 endpoints, TNS -3.78 ns, both modes), release run | sign-off, `runs/release_1_0.rst` |
+| Hold at FF, symbol_store | 0 ps | +4.4 (both modes), release run | sign-off, `runs/release_1_0.rst` |
 | Setup at SS, gldpc_decoder | 0 ps | -36.3 (29 endpoints) | sign-off, `runs/rebuild_a26c95c.rst` |
 | Hold at FF, gldpc_decoder | 0 ps | +3.3 (both modes) | sign-off |
 | Flat timing, functional | 0 ps | setup -11.2 SS, hold -3.1 FF (shift hold -3.1) | `scripts/flat_timing.tcl`, `runs/rebuild_a26c95c.rst` |
-| Static IR drop, per level's share | 1.0% partitions, 1.5% top | within share at check_proc, 1.07% symbol_store (commit 9efcf5b), 0.70% top | sign-off |
+| Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.07% symbol_store (release run), 0.70% top (commit a26c95c) | sign-off |
 | Power on the workload at TT | | 23.2 mW check_proc, 133.5 mW symbol_store, 230.1 mW top with its partitions | sign-off |
 | Routing | clean | 0 violations at every level | sign-off, `runs/rebuild_a26c95c.rst` |
 | DRC | no error beyond a stock block's | 0 at every level | sign-off |
@@ -67,15 +60,15 @@ listed in the specification's RTL freeze section. Sign-off figures are in
 | Mutants caught | 26 of 30 all, 14 of 20 control | 26 of 30, 18 of 20 | CI |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
-the store's input setup (its port register groups spread 36 ps at SS and
-28 ps at FF, five attempts each with its record) and its drop at the
-banks' clock delay chains; the top's setup at m_axis_tready, whose cause
-the record `runs/top_port_groups.rst` traces to port groups balanced at SS
-alone, and its clock and signal slew; flat timing and the partitions'
-clock arrival against the top's facing registers (check_targets) on the
-new store build; revision B's top ECO on a rebuilt revision A; and one
-`make signoff` from a clean checkout, which on this machine needs about
-five hours.
+the store's input setup (its port register groups spread about 32 ps at
+SS, five attempts each with its record) and its drop at the banks' clock
+delay chains (four attempts); the top's ECO route, which must converge
+before the top's own items (setup at m_axis_tready, clock and signal slew,
+flat timing and check_targets) can be judged on a rebuilt database;
+revision B's top ECO on that database; the hand-off views; and one
+`make signoff` from a clean checkout that ends inside a session, which on
+this machine takes more than eight hours as long as the top's ECO stage
+routes the whole top again.
 
 Revision B changes two levels by ECOs on revision A's finished databases
 (specification, section Revision B). The symbol store is the same in both
@@ -103,7 +96,7 @@ run of every level. Other targets:
 | `make model` | the Murphi models of the store's ordering rules (needs the Debian package rumur) |
 | `make revb_rtl` | revision B's RTL and bench, the patches in `eco/` applied to a copy in `build/revb/src` |
 | `make check_proc_b`, `make gldpc_decoder_b` | revision B's ECO on revision A's finished database of that level, to GDS in `build/check_proc_b` and `build/gldpc_decoder_b` (the check processor's views too) |
-| `make signoff` | every level of revision A from a clean checkout to GDS and its views, revision B's two ECOs, `signoff run` on all five configurations and the project's own checks on both revisions; about five hours on a 15-core machine at 2 GHz (`runs/store_eco_route.rst`) |
+| `make signoff` | every level of revision A from a clean checkout to GDS and its views, revision B's two ECOs, `signoff run` on all five configurations and the project's own checks on both revisions; more than eight hours on a 15-core machine at 2 GHz, most of it the top's route and ECO stages (`runs/release_1_0.rst`) |
 | `make handoff`, `make handoff REVISION=B` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDCs of every level into `build/handoff/A` or `B` |
 | `python3 model/gen_cases.py` | the testbench cases in `tests/cases/`, from the reference model |
 
