@@ -8,14 +8,14 @@ Commit 293c7ba was cloned into an empty folder on a 15-core machine at
 2.0 GHz with 47 GB, and ``make signoff`` ran there from
 2026-12-23T02:16:55Z. Nothing of an earlier build was reused.
 
-One flow file changed during the run. The top's ECO stage of a copy of
-the same flow, built beside the run, stopped on DPL-0036 at a slew buffer
-that the repairs had put over a partition (record Top: the reset pin's
-port group, section The copy's later stages). Commit c1b8f79 moves such cells to the
-nearest free row before the fill goes back; the run's clone was brought to
-that commit at 05:03:51Z, while the top was in its route stage, so the
-top's ECO stage ran the new ``flow/eco.tcl``. It moved ten cells there, one
-of them 28.9 um::
+One flow file changed during the run. The top's ECO stage of a copy of the
+same flow, built beside the run, stopped on DPL-0036 at a slew buffer that
+the repairs had put over a partition (record Top: the reset pin's port
+group, section The copy's later stages). Commit c1b8f79 moves such cells
+to the nearest free row before the fill goes back; the run's clone was
+brought to that commit at 05:03:51Z, while the top was in its route stage,
+so the top's ECO stage ran the new ``flow/eco.tcl``. It moved ten cells
+there, one of them 28.9 um::
 
     [INFO FLW-0077] 10 new cells off rows moved to the nearest free row: {hold5710 0.4 um} {hold5707 0.5 um} {wire5701 5.5 um} ... {wire5678 28.9 um}
 
@@ -96,3 +96,42 @@ double spacing.
 Each further attempt routes the marked nets again, but the router starts
 each call with a pass over the whole die (22 minutes here, to 1,196
 markers).
+
+What the run did not reach
+--------------------------
+
+The top's ECO stage had not ended when the run was stopped, so the run
+has no top database after routing, no sign-off run of the top, no
+revision B build of this revision A, no hand-off views and none of the
+project's checks on layout. The four-state simulation, which needs no
+layout, was run by hand in the run's folder and passed::
+
+    FOURSTATE PASS: 11 control outputs known in 2090 core cycles, with 32 read-data beats and 2 control responses
+
+The partitions took 1 h 48 min side by side, and the top's stages up to
+its ECO stage 1 h 31 min (the stages' own timers). The top's ECO stage
+alone had taken more than twice the route stage's time when the run was
+stopped (it began at 05:36:10). At that rate the whole run needs more than
+eight hours, against the five that the partitions' figures and the top's
+route stage suggested.
+
+Next
+----
+
+- The top's ECO route. The incremental route stopped on a pin without an
+  access point at both builds of the top that reached it, as at the
+  store. Destroying only the blocked nets' wires and routing again did not
+  serve the store (its stop came back and the retry stayed above 2,000
+  markers), and the full route from guides does not converge at the top.
+  The next attempt keeps the routed top and gives the ECO's new cells
+  room where the access points are lost: the two stops lay on scan and
+  data pins of the output stage's row buffers, next to hold buffers that
+  the stage had placed.
+- The tree roots' rule of double spacing is taken off before the ECO's
+  route, as the marker loop already does for the nets that it routes
+  again, and the top's ECO route is judged on the markers of its first
+  pass.
+- The top's clock slew item has a cause now: one second-level buffer of
+  the register tree drives u_status_unit.status_fail[0]_reg 141 um away
+  (330.5 ps at SS at the route stage). That register is taken into the
+  nearest leaf cluster instead.
