@@ -89,13 +89,18 @@ its twentieth::
     [WARNING FLW-0072] u_output_stage.g_buffer\[1\].g_byte\[121\].stored\[0\]_reg/SE had no access point; 12038 nets lose their wires for a full detailed route
     [WARNING FLW-0073] 133 nets at the route's markers are routed again: _00156_ _00355_ _00623_ ...
 
-Of the 227 markers 175 are metal spacing and 28 shorts. 126 lie between a
-supply net and a clock net, the roots of the output stage's fill gate
-trees and of the register tree, which are routed on the tree's rule of
-double spacing.
-Each further attempt routes the marked nets again, but the router starts
-each call with a pass over the whole die (22 minutes here, to 1,196
-markers).
+Of the 227 markers 175 are metal spacing and 28 shorts, 150 lie on M2,
+and 126 lie between a supply net and a clock net: 91 of them on the roots
+of the output stage's fill gate trees and of the register tree, the rest
+on the fill gates' own outputs.
+
+The stage then routed the 133 nets at the markers again, taking the tree's
+rule of double spacing off any of them that had it. The router starts each
+call with a pass over the whole die (22 minutes here, to 1,196 markers),
+and the second call ended at 229 markers after twenty passes, of the same
+kinds (175 metal spacing, 30 shorts, 126 between a supply net and a clock
+net). The run was stopped at 2026-12-23T09:16:57Z, 7 h 0 min after its
+start, in the third call; the stage had run 3 h 41 min.
 
 What the run did not reach
 --------------------------
@@ -110,10 +115,9 @@ layout, was run by hand in the run's folder and passed::
 
 The partitions took 1 h 48 min side by side, and the top's stages up to
 its ECO stage 1 h 31 min (the stages' own timers). The top's ECO stage
-alone had taken more than twice the route stage's time when the run was
-stopped (it began at 05:36:10). At that rate the whole run needs more than
-eight hours, against the five that the partitions' figures and the top's
-route stage suggested.
+alone ran almost three times as long as its route stage without ending. At
+that rate the whole run needs more than eight hours, against the five that
+the partitions' figures and the top's route stage suggested.
 
 Next
 ----
@@ -123,15 +127,15 @@ Next
   store. Destroying only the blocked nets' wires and routing again did not
   serve the store (its stop came back and the retry stayed above 2,000
   markers), and the full route from guides does not converge at the top.
-  The next attempt keeps the routed top and gives the ECO's new cells
-  room where the access points are lost: the two stops lay on scan and
-  data pins of the output stage's row buffers, next to hold buffers that
-  the stage had placed.
-- The tree roots' rule of double spacing is taken off before the ECO's
-  route, as the marker loop already does for the nets that it routes
-  again, and the top's ECO route is judged on the markers of its first
-  pass.
+  The two stops lay on scan and data pins of the output stage's row
+  buffers. The next attempt reads the cells around those pins before it
+  changes the flow.
+- The same clock roots routed clean in the route stage, from the same
+  placement less the ECO's cells, and kept their markers in the ECO stage
+  after the wide rule was taken off. Why was not found. The markers' places are in
+  the stage's report, and the next attempt is judged on the markers of
+  the first pass of its route, not after twenty.
 - The top's clock slew item has a cause now: one second-level buffer of
   the register tree drives u_status_unit.status_fail[0]_reg 141 um away
-  (330.5 ps at SS at the route stage). That register is taken into the
-  nearest leaf cluster instead.
+  (330.5 ps at SS at the route stage). The next attempt takes that
+  register into the nearest leaf cluster.
