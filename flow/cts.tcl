@@ -52,6 +52,165 @@ set_wire_rc -clock -layer $cts_wire_layer
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# CLOCK NET SPAN
+# A clock net whose loads lie far from its driver has a delay that follows
+# its wires' resistance, which the estimates miss: on the top's routed
+# tree, the registers arrived 9 to 71 ps (FF) earlier than global-route
+# estimates had them, and the spread came from the nets that span 80 to
+# 230 um, such as the partitions' branch (arrivals there moved 30 ps when
+# its wires were estimated on M7 instead of M5). A net's loads farther
+# than cts_max_clock_span_um from its driver therefore go to a repeater on
+# the way to the farthest of them, at that distance from the driver, on the
+# nearest free row, and the repeater's net is split again in turn. Each
+# stage's delay is then mostly its buffer's, which the estimates get right.
+set free_rows {}
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu 2.0]
+    lappend block_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc inside_box {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend free_rows [list [$box xMin] [$box yMin] [$box xMax]]
+}
+# The nearest point on a row, outside every block, to {x y}, for a cell
+# of the given width.
+proc free_point {x y width} {
+  global free_rows block_boxes
+  set best ""
+  set step [ord::microns_to_dbu 1.0]
+  foreach row $free_rows {
+    lassign $row x0 y0 x1
+    if {$best ne "" && abs($y0 - $y) >= [lindex $best 0]} continue
+    set nx [expr {min(max($x, $x0), $x1 - $width)}]
+    # Walk along the row, both ways, to the first point outside the blocks.
+    for {set offset 0} {$offset < [ord::microns_to_dbu 300.0]} {incr offset $step} {
+      set found ""
+      foreach cx [list [expr {$nx - $offset}] [expr {$nx + $offset}]] {
+        if {$cx >= $x0 && $cx <= $x1 - $width && ![inside_box $cx $y0 $block_boxes]
+            && ![inside_box [expr {$cx + $width}] $y0 $block_boxes]} {
+          set found $cx
+          break
+        }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} continue
+    set distance [expr {abs($found - $x) + abs($y0 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $found $y0]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set span_count 0
+set span_skipped {}
+set span_far_ok {}
+proc limit_clock_span {net} {
+  global cts_max_clock_span_um cts_root_buffer span_count
+  set limit [ord::microns_to_dbu $cts_max_clock_span_um]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set master [[ord::get_db] findMaster $cts_root_buffer]
+  lassign [[$driver getInst] getLocation] dx dy
+  for {set round 0} {$round < 20} {incr round} {
+    set far ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [dict exists $::span_far_ok [[$iterm getInst] getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $limit && ($far eq "" || $distance > [lindex $far 0])} {
+        set far [list $distance $x $y]
+      }
+    }
+    if {$far eq ""} {
+      return
+    }
+    # The repeater stands on the driver's way to the farthest load, first
+    # along x, then along y, at 80% of the limit from the driver, which
+    # leaves the free rows some room.
+    lassign $far distance fx fy
+    set reach [expr {$limit * 4 / 5}]
+    set along_x [expr {min(abs($fx - $dx), $reach)}]
+    set px [expr {$dx + ($fx >= $dx ? $along_x : -$along_x)}]
+    set rest [expr {$reach - $along_x}]
+    set py [expr {$dy + ($fy >= $dy ? min($rest, $fy - $dy) : -min($rest, $dy - $fy))}]
+    set point [free_point $px $py [$master getWidth]]
+    if {$point eq ""} {
+      return
+    }
+    lassign $point px py
+    # Where the free rows put that point beyond the limit from the driver,
+    # or no nearer to the farthest load than half the limit (the way
+    # crosses a partition), the repeater stands at the farthest load
+    # instead, so that the long wire drives one buffer's input and not the
+    # loads: a status register 128 um from its leaf's repeater had 302 ps
+    # of clock slew at TT, against 60 ps. Such a repeater is not split off
+    # again, and its net keeps its long wire (FLW-0079 names it).
+    set at_load 0
+    if {abs($px - $dx) + abs($py - $dy) > $limit || abs($fx - $px) + abs($fy - $py) > $distance - $limit / 2} {
+      set point [free_point $fx $fy [$master getWidth]]
+      if {$point eq ""} {
+        return
+      }
+      lassign $point px py
+      if {abs($fx - $px) + abs($fy - $py) > $limit / 2} {
+        return
+      }
+      lappend ::span_skipped [$net getName]
+      set at_load 1
+    }
+    # It takes the loads that lie nearer to it than to the driver.
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $px) + abs($y - $py) < abs($x - $dx) + abs($y - $dy)} {
+        lappend moved $iterm
+      }
+    }
+    if {[llength $moved] == 0} {
+      return
+    }
+    set output [insert_clock_buffer $net $moved $cts_root_buffer clock_span_[incr span_count] [list $px $py]]
+    if {$at_load} {
+      dict set ::span_far_ok clock_span_${span_count}_buffer 1
+    }
+    limit_clock_span $output
+  }
+}
+
+proc limit_clock_spans {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] == 0} {
+      lappend nets $net
+    }
+  }
+  set before $::span_count
+  foreach net $nets {
+    limit_clock_span $net
+  }
+  estimate_parasitics -placement
+  return [expr {$::span_count - $before}]
+}
+
 # MACROS ON THE REGISTER TREE
 # Each macro gets a clock buffer of its own beside its clock pins, fed from
 # the nearest driver on its former net's tree that leaves room for the
@@ -214,6 +373,10 @@ proc strap_x {x y} {
   return $best
 }
 
+if {[info exists cts_max_clock_span_um]} {
+  utl::info FLW 79 "[limit_clock_spans] repeaters on the tree's long clock nets; nets whose far loads took a repeater at their side: [lsort -unique $span_skipped]"
+}
+
 # Each driver on a tree, with its late arrival and its location, and the
 # clock of the tree's registers.
 set trees {}
@@ -304,6 +467,14 @@ dict for {name entries} $macro_clock_pins {
   }
 }
 estimate_parasitics -placement
+if {[info exists cts_max_clock_span_um]} {
+  foreach net [$block getNets] {
+    if {[string match *_macro_branch [$net getName]]} {
+      limit_clock_span $net
+    }
+  }
+  estimate_parasitics -placement
+}
 
 # A macro that later feeds made late moves to the branch. A partition
 # later than its target even on the branch delays the registers' trees
@@ -696,6 +867,25 @@ foreach {clock reference} $cts_balanced_clocks {
   }
   utl::info FLW 53 [format "%s registers at %.1f ps after %d buffers, %s registers at %.1f ps" \
     $clock [mean_register_latency $clock] $step $reference $target]
+}
+
+# Long clock nets that the branches left are listed.
+if {[info exists cts_max_clock_span_um]} {
+  set long_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set span 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set span [expr {max($span, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$span > [ord::microns_to_dbu $cts_max_clock_span_um]} {
+      lappend long_nets [format "%s %.0f um" [$net getName] [ord::dbu_to_microns $span]]
+    }
+  }
+  utl::info FLW 80 "[llength $long_nets] clock nets span more than $cts_max_clock_span_um um: $long_nets"
 }
 
 # ELECTRICAL REPAIR

@@ -176,7 +176,14 @@ if {[sta::worst_slack_scene SS max] < 0} {
 # buffers, which took its setup from -15.9 ps to -34.0 ps at SS on inputs
 # that already missed.
 repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5 -max_utilization 90
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5 -max_utilization 90
+# The margin pass may take less margin here than at global route, since the
+# extracted parasitics are the ones that sign-off reads: at the top, the
+# margin of 5 ps took 158 buffers at scan inputs that already held, in the
+# output stage's crowded south rows, where the ECO route then stuck.
+if {![info exists eco_hold_margin_ps]} {
+  set eco_hold_margin_ps $hold_margin_ps
+}
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5 -max_utilization 90
 # A buffer that the repairs put at the middle of a long net can land over a
 # partition or a macro, where no row lies within the legalizer's reach: at
 # the top, a slew buffer over a partition stopped the stage (DPL-0036). Such
@@ -342,9 +349,15 @@ foreach name $removal_nets {
 utl::info FLW 71 "$changed nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
 
+# The gaps take plain fill only. A decap cell's M1 fingers, put where the
+# routed database had plain fill, lie under wires that the route keeps: at
+# the top, 200 markers between VSS and the output stage's clock roots on
+# M1 and M2 stayed through 17 iterations, although the routed database
+# read clean (drt::check_drc), and the blocked scan-enable pin
+# (DRT-1231) stood beside such a gap.
 set fill_cells {}
 foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  foreach cell {FILLERxp5 FILLER} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
@@ -354,9 +367,11 @@ global_connect
 check_supplies
 
 # The detailed route can stop on a pin without an access point (DRT-1231),
-# on a net that was not touched. At the store it stopped so on load queue
+# on a net that was not touched. The nets of the blocked pin's cell then
+# lose their wires too and the route starts again, up to
+# eco_blocked_retries times. At the store it stopped so on load queue
 # registers whose neighbours had not moved, and again after their nets lost
-# their wires, and that retry stayed above 2,000 markers. On such a stop
+# their wires, and that retry stayed above 2,000 markers. After the retries
 # every signal wire is taken off, the guides stay, and the whole block is
 # routed again in detail, as the route stage did; eco_full_route starts
 # there. Markers left at the end send their signal nets through one more
@@ -393,7 +408,11 @@ proc marker_nets {report} {
 if {![info exists eco_full_route]} {
   set eco_full_route [expr {$level eq "symbol_store"}]
 }
+if {![info exists eco_blocked_retries]} {
+  set eco_blocked_retries 0
+}
 set drc_count 0
+set blocked_retries 0
 set full_route $eco_full_route
 if {$changed > 0 && $full_route} {
   utl::info FLW 76 "[unroute_all] nets lose their wires for a full detailed route"
@@ -408,6 +427,25 @@ if {$changed > 0} {
     if {$failed} {
       if {$full_route || ![regexp {Pin (\S+) does not have access point} $route_log -> blocked]} {
         error $message
+      }
+      if {[incr blocked_retries] <= $eco_blocked_retries} {
+        set inst_name [string range $blocked 0 [expr {[string last / $blocked] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        set names {}
+        if {$inst ne "NULL"} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+              lappend names [$net getName]
+            }
+          }
+        }
+        utl::warn FLW 78 "$blocked had no access point; the nets of its cell lose their wires and the route starts again: $names"
+        continue
       }
       set full_route 1
       utl::warn FLW 72 "$blocked had no access point; [unroute_all] nets lose their wires for a full detailed route"

@@ -64,6 +64,9 @@ symbol_store    route       -29.0       -719         +0.5       0         0     
 symbol_store    eco         -29.5       -1,051       +4.4       -         0      3,330      release_1_0.rst
 gldpc_decoder   cts         -25.6       -80          -9.6       -         -      1,974      release_1_0.rst
 gldpc_decoder   route       +17.7       0            -42.3      0         0      2,020      release_1_0.rst
+gldpc_decoder   cts         -8.4        -27          -6.4       -         -      1,956      top_clock_estimates.rst
+gldpc_decoder   route       -17.7       -45          -22.1      0         0      2,064      top_clock_estimates.rst
+gldpc_decoder   cts         -24.4       -78          -10.6      -         -      1,985      top_clock_estimates.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock

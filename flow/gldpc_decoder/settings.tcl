@@ -62,6 +62,10 @@ set cts_gate_branches 1
 # registers see as many buffers.
 set cts_balance_levels 1
 set cts_sram_advance_ps 20
+# The tree's CLOCK NET SPAN step stays off here: with a limit of 70 um the
+# routed top's extracted hold miss fell from -42.3 to -22.1 ps, but the
+# hold buffers that its global-route estimates called for took sign-off's
+# setup to -52.7 ps (record Top: clock estimates against extraction).
 
 # TIMING REPAIR
 # Hold repair gets little margin: on a port input it buys its delay out of
@@ -89,4 +93,11 @@ set eco_slew_margin 35
 # A clock pin above this slew at SS gets a larger driver in the ECO stage:
 # about 57 ps at TT, against the 60 ps limit there.
 set eco_clock_slew_ps 75
-set eco_route_iterations 20
+set eco_route_iterations 12
+# The margin pass on the extracted routes takes 1 ps: sign-off's hold equalled
+# the ECO stage's on the store, and 5 ps took 158 buffers at scan inputs
+# that already held.
+set eco_hold_margin_ps 1.0
+# A pin without an access point in the ECO route costs its cell's nets their
+# wires and one more route, twice, before the whole top is routed again.
+set eco_blocked_retries 2

@@ -23,7 +23,12 @@ access point, stayed at 227 markers, and the run was stopped in that
 stage. The top's sign-off figures therefore still come
 from the rebuild of commit a26c95c (`runs/rebuild_a26c95c.rst`): setup
 -36.3 ps at SS from m_axis_tready, clock slew at 2 pins, signal slew at 3,
-and flat timing -11.2 ps of setup and -3.1 ps of hold. Revision B's
+and flat timing -11.2 ps of setup and -3.1 ps of hold. A trial top on the
+release run's partitions, with a limit on the span of a clock net in the
+tree stage (off in the committed flow) and finished without its ECO
+stage, was signed off for a first reading: setup -52.7 ps at SS, hold
+-22.1 ps at FF, clock slew 301.9 ps at TT at one status register, with IR
+drop, LVS and equivalence passing (`runs/top_clock_estimates.rst`). Revision B's
 check_proc ECO is signed off on the build of commit 9efcf5b (SIGNOFF PASS,
 98 cells added, 0 moved, equivalence proved); the top's ECO has not run on
 a rebuilt revision A. No hand-off views and no release tag come from that
@@ -64,7 +69,12 @@ the store's input setup (its port register groups spread about 32 ps at
 SS, five attempts each with its record) and its drop at the banks' clock
 delay chains (four attempts); the top's ECO route, which must converge
 before the top's own items (setup at m_axis_tready, clock and signal slew,
-flat timing and check_targets) can be judged on a rebuilt database;
+flat timing and check_targets) can be judged on a rebuilt database (its
+markers stayed at 200 for 17 iterations between shapes that no rip-up
+moved; the gaps around its new cells, where it had put decap cells, now
+take plain fill only, and no run has yet shown whether that ends them;
+the routed top's clock arrives 9 to 71 ps earlier once extracted than
+global-route estimates had it, which is where its hold misses come from);
 revision B's top ECO on that database; the hand-off views; and one
 `make signoff` from a clean checkout that ends inside a session, which on
 this machine takes more than eight hours as long as the top's ECO stage
