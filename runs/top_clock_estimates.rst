@@ -141,8 +141,15 @@ Hold at FF, func and shift             -22.1 ps (58 endpoints, TNS -0.54 ns)
 Hold at SS and TT                      -7.3 ps and -16.2 ps
 Clock slew at TT                       301.9 ps at u_status_unit.status_fail[0],
                                        10 of 3,100 pins over 60 ps
-IR drop, LVS, equivalence, crossings,  pass
-structure, mutants, power, gatesim
+Signal slew                            10 pins over 320 ps at SS, worst
+                                       _08657_/A1 at 431 ps (2 at TT)
+IR drop, LVS, DRC, routing,            pass
+equivalence, crossings, structure,
+mutants, power, gatesim
+levels, record                         fail: the partitions' own runs were
+                                       not made in that folder, and its
+                                       figures differ from the recorded run
+Verdict                                SIGNOFF FAIL (not signed off)
 Flat timing                            setup -21.4 ps at SS, hold -22.1 ps
                                        at FF (func), hold -22.1 ps (shift)
 check_targets                          u_cp0 +50.7 ps (SS), u_cp1 -34.0 ps,
