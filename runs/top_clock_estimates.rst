@@ -208,8 +208,16 @@ can change, between shapes that the route keeps; the shapes that the ECO
 stage adds near those wires are its new cells and the fill put into the
 gaps around them, decap cells among it, whose M1 fingers the routed
 wires never saw. The gaps now take plain fill only (FILLERxp5, FILLER).
-The span-limit database's run has that change; its retry was still in
-iteration 0 when this record was written. A stalled count also cost 17
+The span-limit database's run has that change, and it did not cure the
+blocked pins: with plain fill in the gaps it stopped on the same pin at
+iteration 2 (markers 1,534 and 190 before it), and its retry went 1,752,
+379, then stopped at iteration 2 on another row buffer register's scan
+enable (g_byte[95].stored[2]). That run was stopped there, as its second
+retry could only repeat that pattern. Every blocked pin so far is the SE
+pin of an SDFHx1 in the output stage's south rows, where the new hold
+buffers stand, and only iteration 2 meets it; the pin's access, not the
+fill, is what the next run has to read (the cell's access points with its
+new neighbours, before the route). A stalled count also cost 17
 iterations of about three minutes, so the top's ECO route now ends after
 12 (``eco_route_iterations``).
 
