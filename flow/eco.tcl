@@ -353,8 +353,8 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/congestio
 # routed database had plain fill, lie under wires that the route keeps: at
 # the top, 200 markers between VSS and the output stage's clock roots on
 # M1 and M2 stayed through 17 iterations, although the routed database
-# read clean (drt::check_drc), and the blocked scan-enable pin
-# (DRT-1231) stood beside such a gap.
+# read clean (drt::check_drc). Plain fill did not end the blocked
+# scan-enable pins (DRT-1231) of the output stage's row buffers.
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER} {
