@@ -29,9 +29,9 @@ pdn_inputs = flow/pdn.tcl $(call openroad_files,$(1)) build/$(1)/floorplan.stamp
 global_place_inputs = flow/global_place.tcl flow/scan.tcl flow/ports.tcl $(call openroad_files,$(1)) build/$(1)/pdn.stamp
 place_inputs = flow/place.tcl flow/ports.tcl flow/image.py $(call openroad_files,$(1)) build/$(1)/global_place.stamp
 placed_views_inputs = flow/views.tcl $(call openroad_files,$(1)) build/$(1)/place.stamp
-cts_inputs = flow/cts.tcl flow/report.tcl $(call openroad_files,$(1)) build/$(1)/place.stamp
+cts_inputs = flow/cts.tcl flow/report.tcl flow/clock.tcl $(call openroad_files,$(1)) build/$(1)/place.stamp
 route_inputs = flow/route.tcl flow/report.tcl $(call openroad_files,$(1)) build/$(1)/cts.stamp
-eco_inputs = flow/eco.tcl flow/report.tcl $(call openroad_files,$(1)) build/$(1)/route.stamp
+eco_inputs = flow/eco.tcl flow/report.tcl flow/clock.tcl $(call openroad_files,$(1)) build/$(1)/route.stamp
 finish_inputs = flow/finish.tcl flow/report.tcl flow/gds.py $(call openroad_files,$(1)) build/$(1)/eco.stamp
 views_inputs = flow/views.tcl $(call openroad_files,$(1)) build/$(1)/finish.stamp
 

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/report.tcl
+source flow/clock.tcl
 read_db $out_dir/place.odb
 read_corner_libraries {SS FF}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -222,34 +223,6 @@ proc limit_clock_spans {} {
 # the leaf's parent, the store's SRAMs came 15 to 55 ps late and 480 of
 # their inputs missed hold; fed from the clock port, the top's partitions
 # slowed the whole tree by 200 ps.
-# A buffer between a clock net and some of its loads, beside the net's
-# driver, or beside the first load where a port drives the net. The buffer
-# and its net take different names, which the netlist needs.
-# A location given as {x y} in DBU replaces the driver's.
-proc insert_clock_buffer {net loads master name {location {}}} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  if {$location eq ""} {
-    set location [[[lindex $loads 0] getInst] getLocation]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set location [[$iterm getInst] getLocation]
-      }
-    }
-  }
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  return $output
-}
-
 proc tree_nets {root} {
   set nets [list $root]
   set queue [list $root]
@@ -270,13 +243,6 @@ proc tree_nets {root} {
   return $nets
 }
 
-proc group_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # Only a net whose one pin is its buffer's output, and which reaches no
 # port, goes: one whose last pin is a load may be the clock port's own net.
@@ -294,18 +260,6 @@ proc remove_idle_clock_net {net} {
   }
 }
 
-proc insertion_delay {master} {
-  if {$master eq "fakeregfile_128x64"} {
-    return $::cts_sram_advance_ps
-  }
-  set view [open build/$master/views/${master}_SS.lib]
-  set text [read $view]
-  close $view
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> delay]} {
-    utl::error FLW 55 "the view of $master gives no insertion delay"
-  }
-  return $delay
-}
 
 # Delay buffers stacked at one macro pin drew 8 mV of static drop from the
 # end of a rail, so each link of a chain stands two rows and 2 um further
@@ -375,6 +329,74 @@ proc strap_x {x y} {
 
 if {[info exists cts_max_clock_span_um]} {
   utl::info FLW 79 "[limit_clock_spans] repeaters on the tree's long clock nets; nets whose far loads took a repeater at their side: [lsort -unique $span_skipped]"
+}
+
+# FAR CLOCK SINKS
+# The tree builder can hang a register or a clock gate on a buffer far
+# from it, and the long wire's slew then reaches the clock pin: at the top,
+# u_status_unit.status_fail[0]_reg hung on a second-level buffer of the
+# register tree 141.8 um away, with 330.5 ps of slew at SS at the route
+# stage and 75.2 ps at TT after the ECO stage had given the buffer the
+# next size (limit 60 ps). Every clock pin of a register or a clock gate
+# farther than cts_max_sink_reach_um from its driver gets a buffer beside
+# it, shared with the net's other far pins within 15 um of it, so that the
+# long wire drives one buffer input. It runs ahead of the branches and
+# the balance, which then see the buffer's delay.
+if {[info exists cts_max_sink_reach_um]} {
+  set reach [ord::microns_to_dbu $cts_max_sink_reach_um]
+  set share [ord::microns_to_dbu 15.0]
+  set far_groups {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+          || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first fx fy
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $fx) + abs($y - $fy) <= $share} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      lappend far_groups [list $net $group]
+    }
+  }
+  set far_report {}
+  set far_count 0
+  set master [[ord::get_db] findMaster $cts_balance_buffer]
+  foreach entry $far_groups {
+    lassign $entry net group
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      incr sx $x
+      incr sy $y
+    }
+    set point [free_point [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}] [$master getWidth]]
+    if {$point eq ""} continue
+    set loads [lmap sink $group {lindex $sink 0}]
+    set names [lmap iterm $loads {[$iterm getInst] getName}]
+    insert_clock_buffer $net $loads $cts_balance_buffer clock_reach_[incr far_count] $point
+    lappend far_report "[$net getName]: $names"
+  }
+  estimate_parasitics -placement
+  utl::info FLW 97 "$far_count buffers beside clock pins farther than $cts_max_sink_reach_um um from their driver: $far_report"
 }
 
 # Each driver on a tree, with its late arrival and its location, and the

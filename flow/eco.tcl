@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/report.tcl
+source flow/clock.tcl
 read_db $out_dir/route.odb
 read_corner_libraries {SS FF}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -111,6 +112,91 @@ dict for {name pins} [net_signatures] {
   if {![dict exists $original_nets $name] || [dict get $original_nets $name] ne $pins} {
     lappend removal_nets $name
   }
+}
+
+# CLOCK BALANCE ON EXTRACTED ROUTES
+# The tree stage balances the partitions' clock pins and the port register
+# groups on placement estimates, which the routed clock does not follow:
+# at the top the registers arrived 9 to 71 ps (FF) earlier once extracted,
+# the partitions' pins much less (the branch to u_cp3 read 177 ps of wire
+# against 133 ps estimated), and sign-off found m_axis_tdata's group 91 ps
+# before the register at the mean arrival at SS. Where eco_clock_balance
+# is set, each partition's delay chain and each port register group's
+# chain gains or loses links on the extracted arrivals at SS, toward the
+# targets that the tree stage used: the clock's mean register arrival less
+# the partition's insertion delay, and the mean arrival plus
+# cts_port_target_offset_ps for a group. A link is taken out only where
+# that brings the arrival nearer its target by more than the tree's
+# tolerance; new links are the tree's balance buffer. Edited nets count as
+# lumped loads until routed again, so each chain is judged once, from the
+# arrivals read before any edit. It runs after the unchanged cells are
+# listed, so that its links are legalized with the other new cells.
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+  set link_delay_estimate 17.0
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $partitions [[$inst getMaster] getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      set target [expr {[mean_register_latency $clock] - [insertion_delay [[$inst getMaster] getName]]}]
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      lappend chains [list $name $loads [list $pin] $target]
+    }
+  }
+  if {$cts_port_register_branches} {
+    set port_target [expr {[mean_register_latency clk_core] + $cts_port_target_offset_ps}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![regexp {^(port_clock_[0-9]+)_buffer$} $name -> group]} continue
+      set pins {}
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      lappend chains [list $group [list [$inst findITerm A]] $pins $port_target]
+    }
+  }
+  set balance_report {}
+  set link_count 0
+  foreach chain $chains {
+    lassign $chain name loads pins target
+    set error [expr {[group_arrival $pins] - $target}]
+    set found $error
+    set action ""
+    if {$error > $cts_balance_tolerance_ps} {
+      # Links nearest the loads go first, each for its own delay.
+      while {1} {
+        set driver [[[lindex $loads 0] getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set link [$driver getInst]
+        if {![string match ${name}_*delay_*_buffer [$link getName]]} break
+        set delay [expr {[get_property [get_pins [$link getName]/Y] arrival_max_rise] \
+          - [get_property [get_pins [$link getName]/A] arrival_max_rise]}]
+        if {abs($error - $delay) >= abs($error) - $cts_balance_tolerance_ps} break
+        remove_clock_link $link
+        set error [expr {$error - $delay}]
+        lappend action "-[format %.1f $delay]"
+      }
+    } elseif {$error < -$cts_balance_tolerance_ps} {
+      set count [expr {int(round(-$error / $link_delay_estimate))}]
+      set location [[[[[lindex $loads 0] getNet] getFirstOutput] getInst] getLocation]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_clock_buffer [[lindex $loads 0] getNet] $loads $cts_balance_buffer ${name}_eco_delay_[incr link_count] $location
+      }
+      set error [expr {$error + $count * $link_delay_estimate}]
+      if {$count > 0} {
+        lappend action "+$count"
+      }
+    }
+    lappend balance_report [format "%s %+.1f ps, links %s, then about %+.1f ps" $name \
+      $found [expr {$action eq "" ? "kept" : [join $action " "]}] $error]
+  }
+  utl::info FLW 98 "clock chains on extracted arrivals at SS: [join $balance_report {; }]"
 }
 
 # The fill is taken out for the repairs and put back where it stood: a new
@@ -400,13 +486,20 @@ proc marker_nets {report} {
   return [lsort -unique $names]
 }
 
-# The store's incremental detailed route stopped on load queue registers
-# without an access point in every ECO tried (record Store: input hold
-# budget at 60 ps and an ECO route that converges), so it starts with the
-# full route, about 25 minutes at eight threads. The setting stays out of
-# the level's settings file, which every stage of the level reads.
+# The store's and the top's incremental detailed routes stopped on
+# registers without an access point in every ECO tried (records Store:
+# input hold budget at 60 ps and an ECO route that converges, and Top: the
+# ECO stage's full detailed route), so both start with the full route,
+# about 25 minutes at the store and 70 at the top at six to eight threads.
+# A worker of the detailed router takes a pin with those of its access
+# points that lie inside the worker's box, and stops where none does; in
+# an incremental route a kept wire brings a pin into a worker whose box
+# holds none of the access points computed afresh for its cell. A full
+# route keeps no wire, and each pin enters the workers through its access
+# points. The setting stays out of the level's settings file, which every
+# stage of the level reads.
 if {![info exists eco_full_route]} {
-  set eco_full_route [expr {$level eq "symbol_store"}]
+  set eco_full_route [expr {$level in {symbol_store gldpc_decoder}}]
 }
 if {![info exists eco_blocked_retries]} {
   set eco_blocked_retries 0

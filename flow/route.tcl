@@ -25,7 +25,15 @@ estimate_parasitics -global_routing
 set global_route_timing [timing_summary]
 
 # REPAIR ON GLOBAL ROUTES
-repair_design -slew_margin 30 -cap_margin 20 -max_utilization 85
+# A level may cap the length of a signal wire (route_max_wire_length_um):
+# at the top a NAND2x1 drove 201 um of wire to two loads, which the
+# global-route estimate kept within the slew margin and which read 431 to
+# 553 ps at SS once routed, against the 320 ps limit.
+set wire_options {}
+if {[info exists route_max_wire_length_um]} {
+  set wire_options [list -max_wire_length $route_max_wire_length_um]
+}
+repair_design -slew_margin 30 -cap_margin 20 -max_utilization 85 {*}$wire_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_design.rpt

@@ -62,6 +62,10 @@ set cts_gate_branches 1
 # registers see as many buffers.
 set cts_balance_levels 1
 set cts_sram_advance_ps 20
+# A register or clock gate farther than this from its clock driver gets a
+# buffer beside it (FAR CLOCK SINKS): the release run's tree left 11 such
+# pins over 50 um, the farthest 141.8 um from its driver.
+set cts_max_sink_reach_um 50
 # The tree's CLOCK NET SPAN step stays off here: with a limit of 70 um the
 # routed top's extracted hold miss fell from -42.3 to -22.1 ps, but the
 # hold buffers that its global-route estimates called for took sign-off's
@@ -80,6 +84,9 @@ set hold_margin_ps 5
 # the limit at global route.
 set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set route_iterations 24
+# Signal wires longer than this get repeaters at global route: 201 um from
+# one NAND2x1 read 431 ps of slew at SS once routed.
+set route_max_wire_length_um 150
 set route_setup_limit_ps -120
 # Hold is repaired at global route on every path, inputs too.
 set route_hold_repair_inputs 1
@@ -94,10 +101,11 @@ set eco_slew_margin 35
 # about 57 ps at TT, against the 60 ps limit there.
 set eco_clock_slew_ps 75
 set eco_route_iterations 12
-# The margin pass on the extracted routes takes 1 ps: sign-off's hold equalled
-# the ECO stage's on the store, and 5 ps took 158 buffers at scan inputs
-# that already held.
-set eco_hold_margin_ps 1.0
-# A pin without an access point in the ECO route costs its cell's nets their
-# wires and one more route, twice, before the whole top is routed again.
-set eco_blocked_retries 2
+# The partitions' clock chains and the port register groups are balanced
+# again on the extracted routes (CLOCK BALANCE ON EXTRACTED ROUTES).
+set eco_clock_balance 1
+# The margin pass on the extracted routes takes 5 ps: the full detailed
+# route that follows moves every wire, and with 1 ps the release run's
+# database came out of it at -5.2 ps of hold at FF (record Top: the ECO
+# stage's full detailed route).
+set eco_hold_margin_ps 5.0
