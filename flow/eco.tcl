@@ -114,6 +114,24 @@ dict for {name pins} [net_signatures] {
   }
 }
 
+# The fill is taken out for the repairs and put back where it stood: a new
+# fill pattern beside untouched flops of the store's load queues left their
+# pins without an access point (DRT-1231), since the router keeps the
+# access of cells that did not change.
+set saved_fill {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isFiller]} {
+    set box [$inst getBBox]
+    lappend saved_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getLocation]]
+  }
+}
+remove_fillers
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # CLOCK BALANCE ON EXTRACTED ROUTES
 # The tree stage balances the partitions' clock pins and the port register
 # groups on placement estimates, which the routed clock does not follow:
@@ -130,7 +148,9 @@ dict for {name pins} [net_signatures] {
 # tolerance; new links are the tree's balance buffer. Edited nets count as
 # lumped loads until routed again, so each chain is judged once, from the
 # arrivals read before any edit. It runs after the unchanged cells are
-# listed, so that its links are legalized with the other new cells.
+# listed, so that its links are legalized with the other new cells, and
+# after incremental global routing starts: a net made before that start got
+# no guides, and two new links' output nets stayed open at the top.
 if {[info exists eco_clock_balance] && $eco_clock_balance} {
   set link_delay_estimate 17.0
   set chains {}
@@ -198,24 +218,6 @@ if {[info exists eco_clock_balance] && $eco_clock_balance} {
   }
   utl::info FLW 98 "clock chains on extracted arrivals at SS: [join $balance_report {; }]"
 }
-
-# The fill is taken out for the repairs and put back where it stood: a new
-# fill pattern beside untouched flops of the store's load queues left their
-# pins without an access point (DRT-1231), since the router keeps the
-# access of cells that did not change.
-set saved_fill {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isFiller]} {
-    set box [$inst getBBox]
-    lappend saved_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getLocation]]
-  }
-}
-remove_fillers
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # CLOCK SLEW
 # A clock pin whose slew at SS lies above eco_clock_slew_ps gets its

@@ -67,6 +67,10 @@ gldpc_decoder   route       +17.7       0            -42.3      0         0     
 gldpc_decoder   cts         -8.4        -27          -6.4       -         -      1,956      top_clock_estimates.rst
 gldpc_decoder   route       -17.7       -45          -22.1      0         0      2,064      top_clock_estimates.rst
 gldpc_decoder   cts         -24.4       -78          -10.6      -         -      1,985      top_clock_estimates.rst
+gldpc_decoder   eco         +17.8       0            -5.2       -         0      2,032      top_eco_full_route.rst
+gldpc_decoder   cts         -52.4       -246         -9.6       -         -      1,965      top_eco_full_route.rst
+gldpc_decoder   route       -6.1        -10          -27.1      0         0      2,083      top_eco_full_route.rst
+gldpc_decoder   eco         +8.1        0            +2.8       -         0      2,138      top_eco_full_route.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock

@@ -16,25 +16,25 @@ commit 293c7ba, meant as release 1.0, did not end (`runs/release_1_0.rst`).
 It built both partitions, signed off check_proc
 (SIGNOFF PASS, setup +7.6 ps at SS, hold +4.7 ps at FF) and left the symbol
 store open on input setup (-38.6 ps at SS, 337 endpoints) and on its IR-drop
-share (1.07%), each after the attempts listed in `signoff/pending`. The top
-routed to 0 markers with setup met (+17.7 ps in the flow), but its ECO
-stage's detailed route, which fell back to a full route on a pin without an
-access point, stayed at 227 markers, and the run was stopped in that
-stage. The top's sign-off figures therefore still come
-from the rebuild of commit a26c95c (`runs/rebuild_a26c95c.rst`): setup
--36.3 ps at SS from m_axis_tready, clock slew at 2 pins, signal slew at 3,
-and flat timing -11.2 ps of setup and -3.1 ps of hold. A trial top on the
-release run's partitions, with a limit on the span of a clock net in the
-tree stage (off in the committed flow) and finished without its ECO
-stage, was signed off for a first reading: setup -52.7 ps at SS, hold
--22.1 ps at FF, clock slew 301.9 ps at TT at one status register, with IR
-drop, LVS and equivalence passing (`runs/top_clock_estimates.rst`). Revision B's
-check_proc ECO is signed off on the build of commit 9efcf5b (SIGNOFF PASS,
-98 cells added, 0 moved, equivalence proved); the top's ECO has not run on
-a rebuilt revision A. No hand-off views and no release tag come from that
-run. The RTL is frozen as of commit da2535e, with the changes
-listed in the specification's RTL freeze section. Sign-off figures are in
-`runs/signoff.csv`.
+share (1.07%), each after the attempts listed in `signoff/pending`; the
+top's ECO stage did not converge there. The top's ECO stage now routes the
+whole top again from its guides, which converges (0 markers), and the top
+was rebuilt from its placement on the release run's partitions with the
+flow of commit c12e535, in a working copy (run E2, the picture above,
+`runs/top_eco_full_route.rst`). Its `signoff run` passed setup (+4.0 ps at
+SS) and hold (+2.8 ps at FF) in both modes, IR drop (1.13%), DRC,
+equivalence and mutants, and failed on two clock nets that the ECO stage's
+clock balance left open (routing, LVS and parasitics; the step is fixed in
+the flow and has not run since), clock slew at 4 pins (60.7 ps at TT
+against 60 ps) and signal slew at 3 pins (558 ps). Flat timing on the
+release run's routed top after its ECO stage with the full route (run E1)
+gave setup +0.7 ps and hold -5.2 ps. These are trial figures, not one
+`make signoff`. Revision B's check_proc ECO is signed off on the build of
+commit 9efcf5b (SIGNOFF PASS, 98 cells added, 0 moved, equivalence
+proved); the top's ECO has not run on a rebuilt revision A. No hand-off
+views and no release tag come from any of these runs. The RTL is frozen as
+of commit da2535e, with the changes listed in the specification's RTL
+freeze section. Sign-off figures are in `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -47,19 +47,19 @@ listed in the specification's RTL freeze section. Sign-off figures are in
 | Hold at FF, check_proc | 0 ps | +4.7 (both modes), release run | sign-off |
 | Setup at SS, symbol_store | 0 ps | -38.6 (337 endpoints, TNS -3.78 ns, both modes), release run | sign-off, `runs/release_1_0.rst` |
 | Hold at FF, symbol_store | 0 ps | +4.4 (both modes), release run | sign-off, `runs/release_1_0.rst` |
-| Setup at SS, gldpc_decoder | 0 ps | -36.3 (29 endpoints) | sign-off, `runs/rebuild_a26c95c.rst` |
-| Hold at FF, gldpc_decoder | 0 ps | +3.3 (both modes) | sign-off |
-| Flat timing, functional | 0 ps | setup -11.2 SS, hold -3.1 FF (shift hold -3.1) | `scripts/flat_timing.tcl`, `runs/rebuild_a26c95c.rst` |
-| Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.07% symbol_store (release run), 0.70% top (commit a26c95c) | sign-off |
+| Setup at SS, gldpc_decoder | 0 ps | +4.0 (both modes), trial rebuild on commit c12e535's flow (run E2) | sign-off, `runs/top_eco_full_route.rst` |
+| Hold at FF, gldpc_decoder | 0 ps | +2.8 (both modes), run E2 | sign-off, `runs/top_eco_full_route.rst` |
+| Flat timing, functional | 0 ps | setup +0.7 SS, hold -5.2 FF (shift hold -5.2), run E1; stopped on run E2's two open nets | `scripts/flat_timing.tcl`, `runs/top_eco_full_route.rst` |
+| Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.07% symbol_store (release run), 1.13% top (run E2) | sign-off |
 | Power on the workload at TT | | 23.2 mW check_proc, 133.5 mW symbol_store, 230.1 mW top with its partitions | sign-off |
-| Routing | clean | 0 violations at every level | sign-off, `runs/rebuild_a26c95c.rst` |
+| Routing | clean | 0 violations at every level; 2 open clock nets at the top in run E2 | sign-off, `runs/top_eco_full_route.rst` |
 | DRC | no error beyond a stock block's | 0 at every level | sign-off |
 | Scan shift, every chain | all shift | 12 chains, 16,012 flops at the top, 2 at each partition, on the final netlists | `scripts/sim_scan_shift`, `runs/rebuild_a26c95c.rst` |
 | SLVT share per level | 28% | 0% at every level | `scripts/check_targets.tcl` |
 | Utilization at the floorplan | 52% / 46% | 52.0% / 46.0% | floorplan check |
 | Channels between partitions | 12 um | 11.88 um | floorplan check |
 | Layers | M6 / M7 | M6 partitions, nothing above M7 at the top | sign-off, targets check |
-| Cells, all levels | about 119,000 | 122,151 placed | targets check |
+| Cells, all levels | about 119,000 | 122,847 placed (run E2) | targets check |
 | Die outline | L in a 2:1 box | 457.92 x 228.96 um, notch NE quarter, 78,634 um2 | `doc/plan.rst` |
 | Coverage, lines and branches | 90% | 99.8% / 99.8% top, 100% / 100% partitions | CI |
 | Mutants caught | 26 of 30 all, 14 of 20 control | 26 of 30, 18 of 20 | CI |
@@ -67,18 +67,16 @@ listed in the specification's RTL freeze section. Sign-off figures are in
 Open items stand in `signoff/pending` with their figures. The main ones:
 the store's input setup (its port register groups spread about 32 ps at
 SS, five attempts each with its record) and its drop at the banks' clock
-delay chains (four attempts); the top's ECO route, which must converge
-before the top's own items (setup at m_axis_tready, clock and signal slew,
-flat timing and check_targets) can be judged on a rebuilt database (its
-markers stayed at 200 for 17 iterations between shapes that no rip-up
-moved; the gaps around its new cells, where it had put decap cells, now
-take plain fill only, and no run has yet shown whether that ends them;
-the routed top's clock arrives 9 to 71 ps earlier once extracted than
-global-route estimates had it, which is where its hold misses come from);
-revision B's top ECO on that database; the hand-off views; and one
-`make signoff` from a clean checkout that ends inside a session, which on
-this machine takes more than eight hours as long as the top's ECO stage
-routes the whole top again.
+delay chains (four attempts); at the top, the two open nets of the clock
+balance step (fixed, not yet rebuilt), clock slew at four status
+registers, signal slew on one 200 um wire, u_store's port registers
+(+37.5 ps against 30 ps in check_targets) and flat timing on a database
+without open nets; revision B's top ECO on a rebuilt revision A (its
+script still routes incrementally, which at the top stops on pins without
+an access point); the hand-off views; and one `make signoff` from a clean
+checkout that ends inside a session, which on this machine takes more
+than eight hours, since the top's ECO stage now routes the whole top again
+(66 to 92 minutes).
 
 Revision B changes two levels by ECOs on revision A's finished databases
 (specification, section Revision B). The symbol store is the same in both
