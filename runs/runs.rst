@@ -71,6 +71,7 @@ gldpc_decoder   eco         +17.8       0            -5.2       -         0     
 gldpc_decoder   cts         -52.4       -246         -9.6       -         -      1,965      top_eco_full_route.rst
 gldpc_decoder   route       -6.1        -10          -27.1      0         0      2,083      top_eco_full_route.rst
 gldpc_decoder   eco         +8.1        0            +2.8       -         0      2,138      top_eco_full_route.rst
+gldpc_decoder   eco         +8.5        0            +2.7       -         0      2,138      top_eco_full_route.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock

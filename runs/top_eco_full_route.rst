@@ -12,7 +12,7 @@ The runs were made from working copies of the flow, E1 at six threads and
 E2 at eight (thirteen for its ECO stage). E2 ran the flow of commit
 c12e535; the commit that carries this record moves the ECO stage's clock
 balance step after the start of incremental global routing, for the
-reason given under Run E2, and has not been run.
+reason given under Run E2; run E3 ran it.
 
 Why the incremental route stops
 -------------------------------
@@ -216,15 +216,45 @@ and +12.7 ps, u_cp2 +20.8 and +17.8 ps, u_cp3 +10.1 and +16.4 ps, u_store
 placed cells (+3.2%). Flat timing stopped on the two nets without
 parasitics, which is a failure; E1's figures stand for it.
 
+Run E3: the clock balance step after the start of global routing
+----------------------------------------------------------------
+
+The ECO stage of commit 04d46d2 ran again on E2's routed database, at ten
+threads: the same clock chain edits and repairs (1,390 nets changed), a
+full route of 5,134, 703, 518, 13 and 0 markers (77 minutes), setup
++8.5 ps and hold +2.7 ps in the flow. Its ``signoff run``:
+
+=====================================  =====================================
+Sign-off item (run E3)                 Figure
+=====================================  =====================================
+Setup at SS, func and shift            +6.1 ps, no endpoint misses
+Hold at FF, func and shift             +2.7 ps, no endpoint misses
+Routing, LVS, parasitics               pass (they fail only because the
+                                       pending rows written for E2's open
+                                       nets now cover nothing)
+Clock slew at TT                       60.7 ps at
+                                       u_status_unit.status_strong[2]_reg,
+                                       3 of 3,100 pins over 60 ps
+Signal slew                            3 pins over 320 ps at SS, worst
+                                       _08657_/A1 and _08701_/A1 at 558 ps
+IR drop, DRC                           1.14%, 0 errors: pass
+Port register skew                     32.5 ps (pass)
+Other items                            pass, except levels and record as
+                                       said above
+Verdict                                SIGNOFF FAIL (not signed off)
+=====================================  =====================================
+
+Flat timing on E3: setup -0.2 ps at SS, hold -0.4 ps at FF in both modes
+(one endpoint each). check_targets: u_store +37.0 ps at SS, u_cp0 to
+u_cp3 at +9.9 to +26.3 ps.
+
 What stays open
 ---------------
 
-- The clock balance step's nets: a rebuild with the step after the start
-  of incremental global routing must show no open net.
-- Signal slew at _08657_ and _08701_ (558 ps at SS), clock slew at four
+- Signal slew at _08657_ and _08701_ (558 ps at SS), clock slew at three
   status registers (60.7 ps at TT against 60 ps), u_store's port registers
-  (+37.5 ps at SS against 30 ps) and flat timing on a database without
-  open nets.
+  (+37.0 ps at SS against 30 ps) and flat timing (-0.2 ps of setup,
+  -0.4 ps of hold).
 - The top's ECO stage now routes the whole top (66 to 92 minutes), which
   keeps ``make signoff`` above a session; revision B's top ECO script still
   routes incrementally and uses decap fill, and has not run at the top.

@@ -19,16 +19,14 @@ store open on input setup (-38.6 ps at SS, 337 endpoints) and on its IR-drop
 share (1.07%), each after the attempts listed in `signoff/pending`; the
 top's ECO stage did not converge there. The top's ECO stage now routes the
 whole top again from its guides, which converges (0 markers), and the top
-was rebuilt from its placement on the release run's partitions with the
-flow of commit c12e535, in a working copy (run E2, the picture above,
-`runs/top_eco_full_route.rst`). Its `signoff run` passed setup (+4.0 ps at
-SS) and hold (+2.8 ps at FF) in both modes, IR drop (1.13%), DRC,
-equivalence and mutants, and failed on two clock nets that the ECO stage's
-clock balance left open (routing, LVS and parasitics; the step is fixed in
-the flow and has not run since), clock slew at 4 pins (60.7 ps at TT
-against 60 ps) and signal slew at 3 pins (558 ps). Flat timing on the
-release run's routed top after its ECO stage with the full route (run E1)
-gave setup +0.7 ps and hold -5.2 ps. These are trial figures, not one
+was rebuilt from its placement with the flow of commit c12e535, in a
+working copy, on the release run's partitions (the picture above, `runs/top_eco_full_route.rst`). With the ECO stage of
+commit 04d46d2 (run E3) its `signoff run` passed setup (+6.1 ps at SS) and
+hold (+2.7 ps at FF) in both modes, routing, LVS, IR drop (1.14%), DRC,
+equivalence and mutants, and left clock slew at 3 pins (60.7 ps at TT
+against 60 ps) and signal slew at 3 pins (558 ps) open. Flat timing on it
+misses by 0.2 ps of setup and 0.4 ps of hold, and check_targets by u_store
+(+37.0 ps against 30 ps). These are trial figures, not one
 `make signoff`. Revision B's check_proc ECO is signed off on the build of
 commit 9efcf5b (SIGNOFF PASS, 98 cells added, 0 moved, equivalence
 proved); the top's ECO has not run on a rebuilt revision A. No hand-off
@@ -47,12 +45,12 @@ freeze section. Sign-off figures are in `runs/signoff.csv`.
 | Hold at FF, check_proc | 0 ps | +4.7 (both modes), release run | sign-off |
 | Setup at SS, symbol_store | 0 ps | -38.6 (337 endpoints, TNS -3.78 ns, both modes), release run | sign-off, `runs/release_1_0.rst` |
 | Hold at FF, symbol_store | 0 ps | +4.4 (both modes), release run | sign-off, `runs/release_1_0.rst` |
-| Setup at SS, gldpc_decoder | 0 ps | +4.0 (both modes), trial rebuild on commit c12e535's flow (run E2) | sign-off, `runs/top_eco_full_route.rst` |
-| Hold at FF, gldpc_decoder | 0 ps | +2.8 (both modes), run E2 | sign-off, `runs/top_eco_full_route.rst` |
-| Flat timing, functional | 0 ps | setup +0.7 SS, hold -5.2 FF (shift hold -5.2), run E1; stopped on run E2's two open nets | `scripts/flat_timing.tcl`, `runs/top_eco_full_route.rst` |
-| Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.07% symbol_store (release run), 1.13% top (run E2) | sign-off |
+| Setup at SS, gldpc_decoder | 0 ps | +6.1 (both modes), trial rebuild, ECO stage of commit 04d46d2 (run E3) | sign-off, `runs/top_eco_full_route.rst` |
+| Hold at FF, gldpc_decoder | 0 ps | +2.7 (both modes), run E3 | sign-off, `runs/top_eco_full_route.rst` |
+| Flat timing, functional | 0 ps | setup -0.2 SS, hold -0.4 FF (shift hold -0.4), run E3 | `scripts/flat_timing.tcl`, `runs/top_eco_full_route.rst` |
+| Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.07% symbol_store (release run), 1.14% top (run E3) | sign-off |
 | Power on the workload at TT | | 23.2 mW check_proc, 133.5 mW symbol_store, 230.1 mW top with its partitions | sign-off |
-| Routing | clean | 0 violations at every level; 2 open clock nets at the top in run E2 | sign-off, `runs/top_eco_full_route.rst` |
+| Routing | clean | 0 violations at every level (top: run E3) | sign-off, `runs/top_eco_full_route.rst` |
 | DRC | no error beyond a stock block's | 0 at every level | sign-off |
 | Scan shift, every chain | all shift | 12 chains, 16,012 flops at the top, 2 at each partition, on the final netlists | `scripts/sim_scan_shift`, `runs/rebuild_a26c95c.rst` |
 | SLVT share per level | 28% | 0% at every level | `scripts/check_targets.tcl` |
@@ -67,11 +65,10 @@ freeze section. Sign-off figures are in `runs/signoff.csv`.
 Open items stand in `signoff/pending` with their figures. The main ones:
 the store's input setup (its port register groups spread about 32 ps at
 SS, five attempts each with its record) and its drop at the banks' clock
-delay chains (four attempts); at the top, the two open nets of the clock
-balance step (fixed, not yet rebuilt), clock slew at four status
-registers, signal slew on one 200 um wire, u_store's port registers
-(+37.5 ps against 30 ps in check_targets) and flat timing on a database
-without open nets; revision B's top ECO on a rebuilt revision A (its
+delay chains (four attempts); at the top, clock slew at three status registers
+(0.7 ps over), signal slew on one 200 um wire, u_store's port registers
+(+37.0 ps against 30 ps in check_targets) and flat timing (0.2 and 0.4 ps
+short); revision B's top ECO on a rebuilt revision A (its
 script still routes incrementally, which at the top stops on pins without
 an access point); the hand-off views; and one `make signoff` from a clean
 checkout that ends inside a session, which on this machine takes more
