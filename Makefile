@@ -31,16 +31,16 @@ place_inputs = flow/place.tcl flow/ports.tcl flow/image.py $(call openroad_files
 placed_views_inputs = flow/views.tcl $(call openroad_files,$(1)) build/$(1)/place.stamp
 cts_inputs = flow/cts.tcl flow/report.tcl flow/clock.tcl $(call openroad_files,$(1)) build/$(1)/place.stamp
 route_inputs = flow/route.tcl flow/report.tcl $(call openroad_files,$(1)) build/$(1)/cts.stamp
-eco_inputs = flow/eco.tcl flow/report.tcl flow/clock.tcl $(call openroad_files,$(1)) build/$(1)/route.stamp
+eco_inputs = flow/eco.tcl flow/report.tcl flow/clock.tcl $(wildcard flow/$(1)/eco_repair.tcl) $(call openroad_files,$(1)) build/$(1)/route.stamp
 finish_inputs = flow/finish.tcl flow/report.tcl flow/gds.py $(call openroad_files,$(1)) build/$(1)/eco.stamp
 views_inputs = flow/views.tcl $(call openroad_files,$(1)) build/$(1)/finish.stamp
 
 synth_command = LEVEL=$(1) RTL_FILES="$(call rtl_files,$(1))" yosys -c flow/synth.tcl
 # Thread counts are pinned per level, since a run repeats exactly only at a
-# fixed count. The partitions are built side by side (14 of 15 cores), the
-# top alone.
-THREADS_check_proc ?= 6
-THREADS_symbol_store ?= 8
+# fixed count. The partitions are built side by side (15 cores), the store,
+# which takes the longer, at eleven; the top alone.
+THREADS_check_proc ?= 4
+THREADS_symbol_store ?= 11
 THREADS_gldpc_decoder ?= 12
 openroad_command = LEVEL=$(1) SDC=$(call sdc_file,$(1)) openroad -no_init -exit -threads $(THREADS_$(1)) flow/$(2).tcl
 floorplan_command = $(call openroad_command,$(1),floorplan)
@@ -267,7 +267,10 @@ revb_rtl:
 # the finish and views stages' scripts, run unchanged in the same kind of
 # folder under build/revb/stage. The top's GDS takes check_proc_b's layout
 # and the symbol store's.
-ECO_B_THREADS ?= 4
+# The top's ECO routes the whole top again, which takes over an hour at
+# four threads; the top's sign-off runs beside it at four jobs.
+ECO_B_THREADS_check_proc ?= 4
+ECO_B_THREADS_gldpc_decoder ?= 10
 eco_b_stage = build/revb/stage/$(1)
 eco_b_libraries = $(wildcard build/kit/lib/*_SS_*.lib) \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
@@ -291,12 +294,12 @@ $(1)_b: revb_rtl build/$(1)/finish.stamp $(if $(filter gldpc_decoder,$(1)),check
 	  RTL_FILES="$$(addprefix $(abspath .)/,$$(shell jq -r '.files[]' designs/$(1)_b.json))" yosys -c flow/synth.tcl,synth)
 	@$$(call eco_b_step,$(1),python3 flow/eco_patch.py --top $(1) --revision-a build/$(1)/final.v \
 	  --revision-b build/$(1)_b/synth.v --liberty $(call eco_b_libraries,$(1)) --out build/$(1)_b/patch.tcl,patch)
-	@$$(call eco_b_step,$(1),LEVEL=$(1) SDC=$(call sdc_file,$(1)) ECO_THREADS=$(ECO_B_THREADS) \
-	  openroad -no_init -exit -threads $(ECO_B_THREADS) flow/eco_b.tcl,eco)
+	@$$(call eco_b_step,$(1),LEVEL=$(1) SDC=$(call sdc_file,$(1)) ECO_THREADS=$(ECO_B_THREADS_$(1)) \
+	  openroad -no_init -exit -threads $(ECO_B_THREADS_$(1)) flow/eco_b.tcl,eco)
 	@$$(call eco_b_step,$(1),cd $(call eco_b_stage,$(1)) && LEVEL=$(1) klayout -b -r flow/gds.py,gds)
 	$(if $(filter check_proc,$(1)),@for corner in SS TT FF; do \
 	  $$(call eco_b_step,$(1),cd $(call eco_b_stage,$(1)) && LEVEL=$(1) CORNER=$$$$corner VIEW_SOURCE=final \
-	    SDC=$(abspath $(call sdc_file,$(1))) openroad -no_init -exit -threads $(ECO_B_THREADS) flow/views.tcl,views_$$$$corner); \
+	    SDC=$(abspath $(call sdc_file,$(1))) openroad -no_init -exit -threads $(ECO_B_THREADS_$(1)) flow/views.tcl,views_$$$$corner); \
 	done)
 	@cat build/$(1)_b/reports/eco_b.txt
 endef

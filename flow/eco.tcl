@@ -250,6 +250,10 @@ if {[info exists eco_clock_slew_ps]} {
 # Slew gets a larger margin here than at global route, since a long net's
 # routed wire read up to 24 ps slower than its estimate.
 repair_design -slew_margin $eco_slew_margin -cap_margin 20 -max_utilization 90
+# A level's own repairs, where it has them, follow (flow/LEVEL/eco_repair.tcl).
+if {[file exists flow/$level/eco_repair.tcl]} {
+  source flow/$level/eco_repair.tcl
+}
 # Setup is repaired here by resizing and threshold voltage alone, without
 # new cells. A trial with free setup repair changed 2,150 cells of the
 # store, and its incremental global route had not ended after 26 minutes.
@@ -509,6 +513,11 @@ if {![info exists eco_blocked_retries]} {
 set drc_count 0
 set blocked_retries 0
 set full_route $eco_full_route
+# A level with the full route is routed here even where nothing changed,
+# since its route stage stops its detailed route after a few passes.
+if {$full_route} {
+  set changed [expr {max($changed, 1)}]
+}
 if {$changed > 0 && $full_route} {
   utl::info FLW 76 "[unroute_all] nets lose their wires for a full detailed route"
 }

@@ -83,7 +83,11 @@ set hold_margin_ps 5
 # more on the crowded lower layers. Detailed routing waits for setup within
 # the limit at global route.
 set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
-set route_iterations 24
+# The ECO stage routes every net again from its guides (flow/eco.tcl), so
+# the route stage's detailed route serves its extraction alone: two passes
+# put every wire within a track or so of its place, where the release run's
+# five passes took 68 minutes.
+set route_iterations 2
 # Signal wires longer than this get repeaters at global route: 201 um from
 # one NAND2x1 read 431 ps of slew at SS once routed.
 set route_max_wire_length_um 150
@@ -98,8 +102,14 @@ set route_hold_repair_inputs 1
 set eco_kept_hold_ps 8.0
 set eco_slew_margin 35
 # A clock pin above this slew at SS gets a larger driver in the ECO stage:
-# about 57 ps at TT, against the 60 ps limit there.
-set eco_clock_slew_ps 75
+# about 53 ps at TT, against the 60 ps limit there. At 75 ps (about 57 ps
+# at TT) three status registers read 60.7 ps at TT in sign-off, after the
+# full detailed route had moved their clock wires (run E3).
+set eco_clock_slew_ps 70
+# A signal net still above this slew at SS after repair_design gets a
+# buffer at its middle (flow/gldpc_decoder/eco_repair.tcl).
+set eco_long_net_slew_ps 250
+set eco_long_net_buffer BUFx4f_ASAP7_75t_R
 set eco_route_iterations 12
 # The partitions' clock chains and the port register groups are balanced
 # again on the extracted routes (CLOCK BALANCE ON EXTRACTED ROUTES).

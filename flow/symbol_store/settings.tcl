@@ -70,7 +70,10 @@ set hold_margin_ps 5
 # into the pin channels, and with a quarter or more of M2 to M4 held back
 # the mouth of that channel kept 3 to 16 overflows.
 set route_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15}
-set route_iterations 64
+# The ECO stage routes every net again from its guides (flow/eco.tcl), so
+# the route stage's detailed route serves its extraction alone, and two
+# passes put every wire within a track or so of its place.
+set route_iterations 2
 # The store's port inputs take hold buffers out of their 100 ps inside
 # the budget at global route too, which leaves them near -145 ps.
 set route_setup_limit_ps -160
