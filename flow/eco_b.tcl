@@ -436,9 +436,12 @@ if {$unguided_nets > 0} {
   utl::warn FLW 90 "$unguided_nets of [llength $live_nets] nets to route have no guides"
 }
 
+# The gaps take plain fill only, as in the ECO stage: a decap cell's M1
+# fingers, put where the database had plain fill, lie under wires that the
+# route keeps (flow/eco.tcl).
 set fill_cells {}
 foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  foreach cell {FILLERxp5 FILLER} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
@@ -447,37 +450,88 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# On the top, a few untouched two-pin nets (a tie next to its flop) came out
-# of the incremental global route with guides that miss a pin (DRT-0222).
-# Those nets lose their wires, are routed globally again, and the detailed
-# route runs once more. The router runs at global level, because inside a
-# proc its own script misses its variables.
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
+# DETAILED ROUTE
+# The route is incremental: only the nets above keep no wires. On the top,
+# a few untouched two-pin nets (a tie next to its flop) came out of the
+# incremental global route with guides that miss a pin (DRT-0222); those
+# nets lose their wires, are routed globally again, and the route runs once
+# more. The incremental route can also stop on a pin without an access
+# point (DRT-1231), as the top's revision A ECO stage did in every build:
+# a kept wire brings the pin into a worker whose box holds none of the
+# access points computed afresh for its cell (flow/eco.tcl). Every signal
+# wire is then taken off, the guides stay, and the whole level is routed
+# again from its guides; nets at markers left after that are routed once
+# more, up to three times. The router runs at global level, because inside
+# a proc its own script misses its variables.
+proc unroute_all {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+proc marker_nets {report} {
+  set file [open $report]
+  set names {}
+  foreach {all name} [regexp -all -inline -line {net:(\S+)} [read $file]] {
+    if {$name ni {VDD VSS}} {
+      lappend names $name
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+set full_route 0
+set unguided_retries 0
+set marker_retries 0
+while {1} {
   utl::teeStringBegin
   set route_failed [catch {detailed_route -output_drc $out_dir/reports/eco_b_drc.rpt \
     -droute_end_iter $eco_route_iterations -verbose 1} route_error]
   set route_messages [utl::teeStringEnd]
-  if {!$route_failed} break
-  set unguided {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) is not visited by any guide} $route_messages] {
-    lappend unguided $pin
-  }
-  if {[llength $unguided] == 0 || $attempt == 2} {
+  if {$route_failed} {
+    set unguided {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) is not visited by any guide} $route_messages] {
+      lappend unguided $pin
+    }
+    if {[llength $unguided] > 0 && [incr unguided_retries] <= 1} {
+      utl::info FLW 88 "[llength $unguided] pins without guides: $unguided"
+      global_route -start_incremental
+      foreach pin $unguided {
+        set slash [string last / $pin]
+        set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $iterm disconnect
+        $iterm connect $net
+      }
+      global_route -end_incremental
+      continue
+    }
+    if {!$full_route && [regexp {Pin (\S+) does not have access point} $route_messages -> blocked]} {
+      set full_route 1
+      utl::warn FLW 100 "$blocked had no access point; [unroute_all] nets lose their wires for a full detailed route"
+      continue
+    }
     utl::error FLW 87 "detailed routing failed: $route_error"
   }
-  utl::info FLW 88 "[llength $unguided] pins without guides: $unguided"
-  global_route -start_incremental
-  foreach pin $unguided {
-    set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
+  set nets [marker_nets $out_dir/reports/eco_b_drc.rpt]
+  if {[llength $nets] == 0 || [incr marker_retries] > 3} break
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    $iterm disconnect
-    $iterm connect $net
   }
-  global_route -end_incremental
+  utl::warn FLW 101 "[llength $nets] nets at the route's markers are routed again: $nets"
 }
 set drc_file [open $out_dir/reports/eco_b_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $drc_file]]
