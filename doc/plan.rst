@@ -775,8 +775,11 @@ functional patch, so we derive it from two netlists:
 - Gates that no longer drive anything are removed. New cells start at the
   mean of their placed neighbours, only fill within 5 um is taken out, and
   every other cell is locked while they are legalized. Only the touched nets
-  are routed again (incremental global route, then detailed route), and fill
-  is put back.
+  are routed again (incremental global route, then detailed route), and the
+  gaps take plain fill. Where the incremental detailed route stops on a pin
+  without an access point (DRT-1231), as the top's revision A ECO stage did
+  in every build, every signal wire is taken off and the level is routed
+  again from its guides, with its cells where the ECO left them.
 
 The partition pins, the outline and the clock tree stay frozen, and the
 ECO adds or moves at most 300 cells a level. Revision B's sign-off

@@ -1,4 +1,4 @@
-# The top's own repair in the ECO stage, sourced by flow/eco.tcl after its
+# The top's own repairs in the ECO stage, sourced by flow/eco.tcl after its
 # repair_design, while incremental global routing is open.
 
 # LONG ROUTED NETS
@@ -8,8 +8,12 @@
 # 558 ps at SS in sign-off against the 320 ps limit, after the route stage's
 # cap on wire length and both repairs. A net whose extracted slew at SS
 # still lies above eco_long_net_slew_ps at one of its loads gets a buffer
-# halfway between its driver and its loads' centre. A buffer that lands
-# over a partition goes to the nearest free row with the other new cells.
+# halfway between its driver's pin and the centre of its far loads' pins
+# (those farther than half the farthest), which move to the buffer; the
+# near loads stay on the driver. Pin positions count, not cell origins: a
+# partition's origin lies at its corner, up to 150 um from its pins. A
+# buffer that lands over a partition goes to the nearest free row with the
+# other new cells.
 proc insert_net_buffer {net loads master name location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
@@ -24,6 +28,14 @@ proc insert_net_buffer {net loads master name location} {
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+proc pin_position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
 }
 
 if {[info exists eco_long_net_slew_ps]} {
@@ -47,19 +59,58 @@ if {[info exists eco_long_net_slew_ps]} {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
-    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    lassign [pin_position $driver] dx dy
+    set loads {}
+    set farthest 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [pin_position $load] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set farthest [expr {max($farthest, $distance)}]
+      lappend loads [list $load $x $y $distance]
+    }
     if {[llength $loads] == 0} continue
+    set far {}
     set sx 0
     set sy 0
-    foreach load $loads {
-      lassign [[$load getInst] getLocation] x y
+    foreach entry $loads {
+      lassign $entry load x y distance
+      if {$distance * 2 < $farthest} continue
+      lappend far $load
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
     }
-    lassign [[$driver getInst] getLocation] dx dy
-    set location [list [expr {($dx + $sx / [llength $loads]) / 2}] [expr {($dy + $sy / [llength $loads]) / 2}]]
-    insert_net_buffer $net $loads $eco_long_net_buffer long_net_[incr buffer_count] $location
-    lappend buffered [format "%s %.1f ps" $name $slew]
+    set location [list [expr {($dx + $sx / [llength $far]) / 2}] [expr {($dy + $sy / [llength $far]) / 2}]]
+    insert_net_buffer $net $far $eco_long_net_buffer long_net_[incr buffer_count] $location
+    lappend buffered [format "%s %.1f ps %.0f um" $name $slew [ord::dbu_to_microns $farthest]]
   }
   utl::info FLW 99 "[llength $buffered] long nets buffered at their middle: $buffered"
 }
+
+# CLOCK DRIVERS AFTER THE FULL ROUTE
+# The top's ECO stage routes every net again, its clock nets too, so a
+# clock pin's slew after it can lie above what the route stage's wires gave:
+# in run E3 three status registers read 60.7 ps at TT in sign-off against
+# the 60 ps limit, and in the release run of commit 4ee75c6 no clock pin
+# of the route stage's wires lay above the stage's 70 ps at SS. The top's
+# clock drivers are therefore made one size larger from 62 ps at SS, as in
+# the stage's own CLOCK SLEW step.
+set top_clock_slew_ps 62
+set next_size {BUFx4f BUFx8 BUFx8 BUFx12f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4}
+set resized {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $top_clock_slew_ps} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[dict exists $resized [$inst getName]]} continue
+  if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+  if {![dict exists $next_size $size]} continue
+  set master [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_$vt]
+  if {$master eq "NULL"} continue
+  dict set resized [$inst getName] [format "%s %.1f ps" [$master getName] [get_property $pin slew_max]]
+  $inst swapMaster $master
+}
+utl::info FLW 102 "[dict size $resized] clock drivers one size larger for slew from $top_clock_slew_ps ps: $resized"
