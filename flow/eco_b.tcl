@@ -310,8 +310,12 @@ foreach entry $eco_new_flops {
 # The patch's gates come from synthesis unbuffered, and their nets reach the
 # changed registers across the block: 60 of their pins missed the 320 ps
 # slew limit at SS. Only the nets that a new cell touches are repaired;
-# every other net and every cell of revision A is held by dont_touch, so
-# the repair adds buffers on the patch's nets and resizes only new cells.
+# every other net, and every cell of revision A that is on none of those
+# nets, is held by dont_touch, so the repair adds buffers on the patch's
+# nets and resizes new cells and their neighbours. A held load on a patch
+# net stopped the repair at the top (RSZ-3006: no buffer ahead of a
+# dont_touch pin), so those cells are free; one that the repair resizes is
+# legalized with the new cells.
 set_dont_use $dont_use_cells
 foreach vt {R L SL} {
   if {[lsearch $repair_vts $vt] < 0} {
@@ -335,8 +339,20 @@ foreach net [$block getNets] {
   }
 }
 set held_insts {}
+set free_masters {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] < 0} {
+  if {[lsearch -exact $new_insts $inst] >= 0} continue
+  set on_patch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $patch_nets [$net getName]]} {
+      set on_patch 1
+      break
+    }
+  }
+  if {$on_patch && ![[$inst getMaster] isBlock]} {
+    dict set free_masters $inst [[$inst getMaster] getName]
+  } else {
     $inst setDoNotTouch 1
     lappend held_insts $inst
   }
@@ -358,7 +374,14 @@ foreach inst [$block getInsts] {
     incr repair_buffers
   }
 }
-utl::info FLW 91 "$repair_buffers buffers added on the patch's nets for slew"
+set resized_insts {}
+dict for {inst master} $free_masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend resized_insts $inst
+  }
+}
+utl::info FLW 91 "$repair_buffers buffers added on the patch's nets for slew, [llength $resized_insts] cells of revision A resized"
+
 
 # LEGALIZATION
 # Fill within 5 um along the row and four rows up or down of a new cell
@@ -366,8 +389,9 @@ utl::info FLW 91 "$repair_buffers buffers added on the patch's nets for slew"
 # move.
 set reach_x [ord::microns_to_dbu 5.0]
 set reach_y [ord::microns_to_dbu 1.1]
+set movable [concat $new_insts $resized_insts]
 set targets {}
-foreach inst $new_insts {
+foreach inst $movable {
   lassign [$inst getLocation] x y
   lappend targets [list $x $y]
 }
@@ -386,7 +410,7 @@ foreach inst [$block getInsts] {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -408,7 +432,7 @@ utl::info FLW 85 "$fill_removed fill cells removed, new cells moved up to [ord::
 # INCREMENTAL ROUTING
 # Each touched net loses its wires, and a pin taken off and put back marks
 # it for the incremental global route.
-foreach inst $new_insts {
+foreach inst $movable {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       lappend live_nets [$iterm getNet]
