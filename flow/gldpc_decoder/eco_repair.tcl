@@ -114,3 +114,31 @@ foreach pin [all_registers -clock_pins] {
   $inst swapMaster $master
 }
 utl::info FLW 102 "[dict size $resized] clock drivers one size larger for slew from $top_clock_slew_ps ps: $resized"
+
+# PARTITION CLOCK PINS
+# The balance step puts a new link of a partition's delay chain where the
+# chain's last driver stood. In the release run of commit 4ee75c6 the
+# store's last link stood 56 um from its clock pin, whose 18.9 fF read
+# 133.5 ps of slew at SS on the route stage's wires. A new link that drives
+# a partition's clock pin from more than 10 um away goes beside the pin, so
+# that the wire lies ahead of it, where a buffer's input is the load; the
+# next step moves it off the partition to the nearest free row.
+set moved_links {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set link [$driver getInst]
+    if {[dict exists $original_cells [$link getName]]} continue
+    lassign [pin_position $iterm] px py
+    lassign [pin_position $driver] dx dy
+    set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+    if {$distance <= [ord::microns_to_dbu 10.0]} continue
+    $link setLocation $px $py
+    lappend moved_links [format "%s %.1f um" [$link getName] [ord::dbu_to_microns $distance]]
+  }
+}
+utl::info FLW 103 "[llength $moved_links] new links beside their partition's clock pin: $moved_links"
