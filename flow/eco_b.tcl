@@ -236,11 +236,8 @@ foreach blockage [$block getBlockages] {
   }
 }
 set margin [ord::microns_to_dbu 1.0]
-foreach inst $new_insts {
-  if {![dict exists $placed $inst]} {
-    utl::error FLW 84 "new cell [$inst getName] has no placed neighbour"
-  }
-  lassign [dict get $placed $inst] x y
+proc clear_of_obstacles {x y} {
+  global obstacles margin
   foreach box $obstacles {
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
       set sides [list \
@@ -251,6 +248,13 @@ foreach inst $new_insts {
       lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
     }
   }
+  return [list $x $y]
+}
+foreach inst $new_insts {
+  if {![dict exists $placed $inst]} {
+    utl::error FLW 84 "new cell [$inst getName] has no placed neighbour"
+  }
+  lassign [clear_of_obstacles {*}[dict get $placed $inst]] x y
   dict set placed $inst [list $x $y]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -369,8 +373,12 @@ foreach object [concat $held_nets $held_insts] {
 set repair_buffers 0
 foreach inst [$block getInsts] {
   if {![dict exists $before_repair [$inst getName]]} {
+    # A repair buffer at the middle of a long net can land over a
+    # partition, where the legalizer finds no row (DPL-0036 at the top).
+    lassign [clear_of_obstacles {*}[$inst getLocation]] x y
+    $inst setLocation $x $y
     lappend new_insts $inst
-    dict set placed $inst [$inst getLocation]
+    dict set placed $inst [list $x $y]
     incr repair_buffers
   }
 }
