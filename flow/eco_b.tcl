@@ -398,6 +398,70 @@ utl::info FLW 91 "$repair_buffers buffers added on the patch's nets for slew, [l
 set reach_x [ord::microns_to_dbu 5.0]
 set reach_y [ord::microns_to_dbu 1.1]
 set movable [concat $new_insts $resized_insts]
+
+# A new cell that stands off every row, or on a row under a partition, first
+# goes to the nearest point of a row outside every block, as in the ECO
+# stage (flow/eco.tcl): two slew buffers of the top's patch stood where the
+# legalizer found no row within its reach (DPL-0036).
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc inside_block {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set free_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {![inside_block [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $block_boxes]} {
+    lappend free_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set moved_to_rows {}
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  set on_row 0
+  foreach row $free_rows {
+    lassign $row x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set on_row 1
+      break
+    }
+  }
+  if {$on_row && ![inside_block $x $y $block_boxes]} continue
+  set best ""
+  set width [[$inst getMaster] getWidth]
+  foreach row $free_rows {
+    lassign $row x0 y0 x1 y1
+    set nx [expr {min(max($x, $x0), $x1 - $width)}]
+    if {[inside_block $nx $y0 $block_boxes]} continue
+    set distance [expr {abs($nx - $x) + abs($y0 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $nx $y0]
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    dict set placed $inst [list [lindex $best 1] [lindex $best 2]]
+    lappend moved_to_rows [format "%s %.1f um" [$inst getName] [ord::dbu_to_microns [lindex $best 0]]]
+  }
+}
+utl::info FLW 104 "[llength $moved_to_rows] new cells off rows moved to the nearest free row: $moved_to_rows"
 set targets {}
 foreach inst $movable {
   lassign [$inst getLocation] x y
