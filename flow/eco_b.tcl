@@ -367,6 +367,18 @@ foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin 20 -max_utilization 90
+
+# TIMING REPAIR
+# The patch's cones come from a synthesis of their own, without the tree's
+# and the route's repairs: on the top's first revision B the copied cones
+# read -46.4 ps of setup at SS, where new loads on a reset buffer's long net
+# slowed it, and -18.3 ps of hold at FF, where a copied gate took a control
+# input past the hold buffers of revision A. Setup and then hold are
+# repaired on the patch's nets, with the same cells and nets held, on
+# placement estimates; shift paths count, as in the ECO stage.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 90 -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent 1 -max_utilization 90
 foreach object [concat $held_nets $held_insts] {
   $object setDoNotTouch 0
 }
@@ -388,7 +400,7 @@ dict for {inst master} $free_masters {
     lappend resized_insts $inst
   }
 }
-utl::info FLW 91 "$repair_buffers buffers added on the patch's nets for slew, [llength $resized_insts] cells of revision A resized"
+utl::info FLW 91 "$repair_buffers buffers added on the patch's nets for slew and timing, [llength $resized_insts] cells of revision A resized"
 
 
 # LEGALIZATION
