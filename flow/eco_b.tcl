@@ -375,10 +375,14 @@ repair_design -slew_margin $eco_slew_margin -cap_margin 20 -max_utilization 90
 # slowed it, and -18.3 ps of hold at FF, where a copied gate took a control
 # input past the hold buffers of revision A. Setup and then hold are
 # repaired on the patch's nets, with the same cells and nets held, on
-# placement estimates; shift paths count, as in the ECO stage.
+# placement estimates; shift paths count, as in the ECO stage. Hold is
+# repaired to zero: with the level's margin (5 ps at the top) the estimates
+# called for 48 hold buffers, and the top's ECO came to 311 added cells
+# against the limit of 300, with hold met on the extracted routes but for
+# revision A's own two scan inputs.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 90 -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent 1 -max_utilization 90
+repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 1 -max_utilization 90
 foreach object [concat $held_nets $held_insts] {
   $object setDoNotTouch 0
 }
