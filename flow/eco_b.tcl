@@ -86,7 +86,14 @@ proc reference_net {reference} {
   }
   lassign $reference kind name pin
   if {$kind eq "port"} {
+    # A port that revision A buffers is read behind its buffer: a copied
+    # gate on the port's own net left three control inputs without one
+    # (sign-off's port_buffers).
     set net [[$block findBTerm $name] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
   } else {
     set net [[find_inst $name] findITerm $pin]
     set net [$net getNet]

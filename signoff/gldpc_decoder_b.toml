@@ -20,8 +20,8 @@ gds = "build/gldpc_decoder_b/final.gds"
 [frozen]
 start = "build/gldpc_decoder/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_status_unit.frame_corrected*", "u_status_unit.queue*"]
-reason = "the correction count adds 8 flops per frame and 8 per queue entry on existing leaves of the core clock, and the wider queue entry renames the flops above its new field"
+except = ["u_status_unit.frame_corrected*", "u_status_unit.queue*", "_10408_", "_10409_", "_10694_", "_10695_"]
+reason = "the correction count adds 8 flops per frame and 8 per queue entry on existing leaves of the core clock, the wider queue entry renames the flops above its new field, and two flops that synthesis leaves unnamed in both revisions (_10408_ and _10409_ in revision A) take revision B's names (_10694_ and _10695_), so that equiv pairs them"
 
 [[goal]]
 figure = "cells_added"
