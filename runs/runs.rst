@@ -72,6 +72,14 @@ gldpc_decoder   cts         -52.4       -246         -9.6       -         -     
 gldpc_decoder   route       -6.1        -10          -27.1      0         0      2,083      top_eco_full_route.rst
 gldpc_decoder   eco         +8.1        0            +2.8       -         0      2,138      top_eco_full_route.rst
 gldpc_decoder   eco         +8.5        0            +2.7       -         0      2,138      top_eco_full_route.rst
+check_proc      eco         +4.9        0            +4.7       -         0      3,243      release_run_2.rst
+symbol_store    route       -25.5       -722         -7.8       0         1,735  3,422      release_run_2.rst
+symbol_store    eco         -38.2       -993         +1.7       -         0      3,440      release_run_2.rst
+gldpc_decoder   cts         +9.1        0            -0.5       -         -      1,922      release_run_2.rst
+gldpc_decoder   route       -19.7       -94          +3.9       0         -      -          release_run_2.rst
+gldpc_decoder   eco         +7.4        0            -2.7       -         0      2,106      release_run_2.rst
+check_proc      eco_b       +5.5        0            +4.7       -         0      3,244      release_run_2.rst
+gldpc_decoder   eco_b       -46.4       -1,572       -18.3      -         0      2,140      release_run_2.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock

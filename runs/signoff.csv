@@ -33,31 +33,48 @@ check_proc_b,wire_length_um,102878
 gldpc_decoder,bench_frame_cycles,889
 gldpc_decoder,bench_iteration_cycles,296
 gldpc_decoder,bench_landing_cycles,72
-gldpc_decoder,cell_area_um2,1978.3
-gldpc_decoder,core_area_um2,101950
-gldpc_decoder,die_area_um2,104850
+gldpc_decoder,cell_area_um2,2106.23
+gldpc_decoder,core_area_um2,101945
+gldpc_decoder,die_area_um2,104845
 gldpc_decoder,excepted_endpoints,868
 gldpc_decoder,exceptions,12
-gldpc_decoder,hold_slack_ns,0.003309
+gldpc_decoder,hold_slack_ns,-0.002739
 gldpc_decoder,max_delays_ns,12.727
 gldpc_decoder,period_ns,0.909
-gldpc_decoder,power_mw,230.09
-gldpc_decoder,setup_slack_ns,-0.036337
+gldpc_decoder,power_mw,230.58
+gldpc_decoder,setup_slack_ns,0.003873
 gldpc_decoder,synth_cells,6961
 gldpc_decoder,timed_endpoints,14264
-gldpc_decoder,wire_length_um,184850
+gldpc_decoder,wire_length_um,184452
+gldpc_decoder_b,bench_frame_cycles,889
+gldpc_decoder_b,bench_iteration_cycles,296
+gldpc_decoder_b,bench_landing_cycles,72
+gldpc_decoder_b,cell_area_um2,2139.51
+gldpc_decoder_b,core_area_um2,101945
+gldpc_decoder_b,die_area_um2,104845
+gldpc_decoder_b,eco_cells,284
+gldpc_decoder_b,excepted_endpoints,880
+gldpc_decoder_b,exceptions,12
+gldpc_decoder_b,hold_slack_ns,-0.020163
+gldpc_decoder_b,max_delays_ns,12.727
+gldpc_decoder_b,period_ns,0.909
+gldpc_decoder_b,power_mw,137.676
+gldpc_decoder_b,setup_slack_ns,-0.046442
+gldpc_decoder_b,synth_cells,7124
+gldpc_decoder_b,timed_endpoints,14423
+gldpc_decoder_b,wire_length_um,187717
 symbol_store,bench_frame_cycles,889
 symbol_store,bench_iteration_cycles,296
 symbol_store,bench_landing_cycles,72
-symbol_store,cell_area_um2,3329.68
+symbol_store,cell_area_um2,3440.15
 symbol_store,core_area_um2,15062.8
 symbol_store,die_area_um2,16226.1
 symbol_store,excepted_endpoints,0
 symbol_store,exceptions,2
-symbol_store,hold_slack_ns,0.004365
+symbol_store,hold_slack_ns,-0.004393
 symbol_store,period_ns,0.909
-symbol_store,power_mw,133.439
-symbol_store,setup_slack_ns,-0.03859
+symbol_store,power_mw,133.51
+symbol_store,setup_slack_ns,-0.036673
 symbol_store,synth_cells,14872
 symbol_store,timed_endpoints,23114
-symbol_store,wire_length_um,265734
+symbol_store,wire_length_um,268972

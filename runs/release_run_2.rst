@@ -1,0 +1,178 @@
+Release 1.0, second run: make signoff from a fresh clone
+=========================================================
+
+The run
+-------
+
+Commit 4ee75c6 was cloned into an empty folder on a 15-core machine with
+47 GB, and ``make signoff`` started there at 2026-12-23T22:58:26Z. Nothing
+of an earlier build was reused. The commit shortened the run (see Run time
+below) and took the partitions' threads to 4 (check_proc) and 11
+(symbol_store), from 6 and 8.
+
+The run was stopped twice in the top's ECO stage and started again in the
+same clone, each time after a fix to the top's own ECO step
+(``flow/gldpc_decoder/eco_repair.tcl``, which only the top's ECO stage
+reads):
+
+=====================  ========  =============================================
+Stopped                Commit    Reason
+=====================  ========  =============================================
+2026-12-24T01:10Z      4ee75c6   The long-net step placed the store's ld_
+                                 buffers at the store's origin, up to 150 um
+                                 from its pins, beside their drivers
+2026-12-24T01:19Z      16fff44   The store's clock pin read 133.5 ps of slew
+                                 at SS on the route stage's wires: the balance
+                                 step's last link stood 56 um from the pin
+=====================  ========  =============================================
+
+The third start, at 2026-12-24T01:23:42Z on commit 776d036, found every
+partition stage and the top's stages up to route up to date by their
+content stamps, ran the top's ECO stage and everything after it, and ended
+at 03:32:58Z. The partitions' sign-off runs ran again there, with the same
+verdicts. Revision B was made by the ECO script of commit 776d036 for
+check_proc and, from the second revision B commit on (18a0615), by the
+script pulled into the clone while the top was in sign-off; its top was
+then remade by ``make gldpc_decoder_b`` on commit 7c2cbc5 (section
+Revision B). The stage inputs of revision A are the same from commit
+776d036 to 7c2cbc5, so a fresh clone of 7c2cbc5 rebuilds this revision A.
+
+Run time
+--------
+
+Seconds, from each stage's own timer; the partitions ran side by side, the
+top at twelve threads.
+
+==============  =====  =====  ===  ======  =====  ====  =====  =====  ======  =====
+Level           synth  floor  pdn  gplace  place  cts   route  eco    finish  views
+==============  =====  =====  ===  ======  =====  ====  =====  =====  ======  =====
+check_proc      23     8      16   43      22     70    607    264    36      50
+symbol_store    12     8      23   52      28     344   2425   1209   58      73
+gldpc_decoder   8      7      70   46      22     259   2829   2613   39      43
+==============  =====  =====  ===  ======  =====  ====  =====  =====  ======  =====
+
+The route stages of the store and the top now stop their detailed route
+after its first passes (the store's 1,735 and the top's 451 markers are
+left to the ECO stage, which routes every net again from its guides). The
+top's route stage took 47 minutes, against 77 in the first run, and its
+ECO stage 44 minutes, to 0 markers in seven passes (5,165, 635, 530, 17,
+1, 1, 0). The partitions took 1 h 11 min side by side, against 1 h 48.
+
+==================================  ==========================
+Step (third start)                  Wall time
+==================================  ==========================
+partitions (first start)            1 h 11 min
+top, synthesis to route             55 min (first start)
+top, ECO, finish and views          45 min
+top sign-off beside revision B      35 min and 34 min
+revision B sign-offs                11 min (check_proc_b), 33 min (top)
+project checks                      15 min
+==================================  ==========================
+
+Without the stops the whole target takes about 4 h 15 min on this machine,
+which fits a session.
+
+Revision A verdicts
+-------------------
+
+==============  =============  ============  ===========  ===========  ======  ===========
+Level           Verdict        Setup SS      Hold FF      IR drop      DRC     Cells
+==============  =============  ============  ===========  ===========  ======  ===========
+check_proc      SIGNOFF PASS   +7.6 ps       +4.7 ps      0.34%        pass    22,651
+symbol_store    SIGNOFF OPEN   -36.7 ps      -4.4 ps      1.11%        pass    21,471
+gldpc_decoder   SIGNOFF FAIL   +3.9 ps       -2.7 ps      0.53%        pass    11,721
+==============  =============  ============  ===========  ===========  ======  ===========
+
+Slack is sign-off's, in both modes. LVS passes at every level.
+
+- symbol_store: setup -36.7 ps at SS on 139 of 10,954 endpoints (TNS
+  -0.763 ns, worst fix_data[69] to u_arbiter.fix_data_pin[69]_reg), output
+  setup -2.4 ps at lane_data[248], and hold -4.4 ps at SS on 76 input
+  endpoints (fix_word[33] to u_arbiter.fix_word_pin[33]_reg, TNS -0.178
+  ns), in both modes; drop 1.05% on VDD and 1.11% on VSS, at the bank
+  clock delay links of g_bank[2]. The flow's ECO stage ended at -38.2 ps
+  of setup and +1.7 ps of hold at FF, with 0 markers.
+- gldpc_decoder: setup +3.9 ps at SS; hold -2.7 ps at FF at two scan
+  inputs (m_axis_tdata[39]_reg/QN to
+  u_output_stage.g_buffer[0].g_byte[42].stored[0]_reg/SI, TNS -4.9 ps),
+  in both modes. Clock slew (46.5 ps at TT, limit 60), signal slew, port
+  register skew (11.8 ps), routing, LVS, DRC, IR drop, equivalence,
+  crossings and mutants pass. The ECO stage's own figure was the same
+  -2.7 ps: its two hold passes ended without a miss left (10 endpoints
+  and 14 buffers at zero margin, 110 endpoints and 109 buffers at 5 ps),
+  so the full detailed route that follows took these two scan paths down
+  by 7.7 ps or more. No step repairs hold after that route.
+
+The top's ECO stage, from its log::
+
+    [INFO FLW-0098] clock chains on extracted arrivals at SS: u_cp0 +32.0 ps, links -31.7, then about +0.4 ps; ... u_store -30.0 ps, links 2, then about +4.0 ps; ... port_clock_10 -141.1 ps, links 8, then about -5.1 ps
+    [INFO FLW-0099] 28 long nets buffered at their middle: {_05444_ 471.6 ps 198 um} {ld_data\[14\] 251.7 ps 140 um} ...
+    [INFO FLW-0102] 0 clock drivers one size larger for slew from 62 ps:
+    [INFO FLW-0103] 4 new links beside their partition's clock pin: {u_cp1_eco_delay_2_buffer 42.1 um} {u_cp2_eco_delay_3_buffer 38.1 um} {u_cp3_eco_delay_6_buffer 41.6 um} {u_store_eco_delay_8_buffer 56.8 um}
+
+The clock slew and signal slew items of run E3 are gone: the worst clock
+pin reads 46.5 ps at TT, and no pin is over the signal slew limit. The
+tree stage's tenth port register group (the reset pin's) came out 141 ps
+early at placement, and the ECO stage's balance took it to within 5.1 ps.
+
+Project checks on revision A
+----------------------------
+
+::
+
+    FOURSTATE PASS: 11 control outputs known in 2090 core cycles, with 32 read-data beats and 2 control responses
+    SCAN SHIFT PASS: check_proc 2 chains, 2096 flops, longest 1050; symbol_store 2 chains, 4532 flops, longest 2266; gldpc_decoder 12 chains, 16012 flops, longest 3034
+    FLAT TIMING FAIL: func hold at FF misses by 2.7 ps (WNS ps: func setup 3.9, func hold -2.7, shift setup 5512.4, shift hold 2.1; check_proc finish, symbol_store finish, gldpc_decoder finish)
+    TARGETS FAIL: u_cp0 port registers at SS are +33.4 ps from the top's; u_cp0 port registers at FF are +36.2 ps from the top's; u_cp1 port registers at SS are +38.7 ps from the top's; u_cp2 port registers at FF are +30.6 ps from the top's; u_cp3 port registers at SS are +33.3 ps from the top's; u_store port registers at SS are +32.2 ps from the top's (cells 123796 (+4.0% from 119000), check_proc SLVT 0.0%, symbol_store SLVT 0.0%, gldpc_decoder SLVT 0.0%)
+    FLOORPLAN PASS: check_proc, symbol_store, gldpc_decoder
+
+Flat timing's hold miss is the top's own (the same two scan inputs). In
+check_targets every partition copy now lies 30.6 to 38.7 ps after the top's
+facing registers, where run E3 had only u_store over: the ECO stage
+balances each copy's clock pin to the mean register arrival less the
+copy's insertion delay, and the partitions' port registers sit above
+their own mean (the store's port groups at 9 ps after it by design).
+
+Revision B
+----------
+
+check_proc_b, made by the ECO script of commit 776d036 in this run: 89
+patch cells and 9 slew buffers added, 86 cells removed, none moved, 196
+nets routed again incrementally with 0 markers; SIGNOFF PASS (equivalence
+with the resynthesized patched RTL, frozen table, goals, slack, clocks,
+electrical, routing, DRC, LVS, IR drop).
+
+gldpc_decoder_b, first make in this run (script of commit 18a0615, no
+timing repair of the patch): 258 cells added (221 of the patch, 37 slew
+buffers), 30 removed, 404 nets routed again incrementally, which converged
+to 0 markers with no pin without an access point. Its ECO report read
+setup -46.4 ps at SS and hold -18.3 ps at FF; sign-off failed::
+
+    FAIL  frozen       fail clock_tree: 4 changes: _10408_ (removed), _10409_ (removed), _10694_ (added), _10695_ (added)
+    FAIL  equiv        fail registers: 2 of 3140 registers' next states differ from the synthesised netlist: sched_drain_reg, u_status_unit.frame_corrected[7]_reg
+    FAIL  electrical   fail port_buffers: 3 ports meet logic with no buffer or pad between: s_axil_arvalid, s_axil_awvalid, s_axil_wvalid
+    FAIL  slack        fail setup/func/SS: -0.046442 ns (at least 0), u_core_reset_sync.stage[1]_reg/QN to u_status_unit.fails[27]_reg/D; 74 of 7088 endpoints miss
+    FAIL  rtl          fail registers: 2 of 3145 registers' next states differ from the RTL: sched_drain, u_status_unit.frame_corrected[7]
+
+Causes and fixes, each now in ``flow/eco_b.tcl`` or the configuration:
+
+- frozen: the four names are the two flops that synthesis leaves unnamed,
+  which the patch script renames to revision B's names so that equiv
+  pairs them. They are listed under the frozen table's except, with that
+  reason.
+- port_buffers: the copied gates read the three control ports on the
+  ports' own nets; they now read a buffered port behind its buffer.
+- slack: the patch's cones carry no repair. The ECO now repairs setup and
+  then hold on the patch's nets, with every other net and cell held, on
+  placement estimates. With the level's hold margin (5 ps) that took 48
+  hold buffers and 311 added cells against the limit of 300; to zero,
+  33 hold buffers and 75 buffers in all (296 cells added). A trial of the
+  margin-5 script in a working copy read setup +11.4 ps and hold -2.6 ps
+  (revision A's own two scan inputs) on its extracted routes.
+- equiv and rtl: the two registers were not traced. sched_drain_reg is a
+  register whose cone the patch copies from revision B, and
+  frame_corrected[7] is one of the new count flops; the other seven bits
+  pass. The patch script proved 36 signal matches and refuted one by z3.
+
+The second make of gldpc_decoder_b, on commit 7c2cbc5, is recorded below
+once its sign-off has ended.
