@@ -14,7 +14,11 @@ RARE = 64
 MASK = (1 << PATTERN_BITS) - 1
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
 TIES = re.compile(r"^TIE(HI|LO)")
-FUNCTIONAL_HOLD = {"scan_en": 0, "test_mode": 0}
+# Only scan_en is held, as sign-off's equivalence check holds it: with
+# test_mode held too, the top's patch matched the core reset ahead of its
+# test-mode bypass, which equals it only while test_mode is 0, and equiv
+# found sched_drain_reg and frame_corrected[7] different.
+FUNCTIONAL_HOLD = {"scan_en": 0}
 
 
 def fail(message):
@@ -188,8 +192,8 @@ def biased_pattern():
 
 # SIMULATION
 # Registers are named by revision B. Every register state, input bit and
-# macro output is a random pattern shared by both netlists; scan_en and
-# test_mode are held in functional mode.
+# macro output is a random pattern shared by both netlists; scan_en is
+# held in functional mode.
 class Simulation:
     def __init__(self, netlist, functions, variables, rename):
         self.netlist = netlist
