@@ -87,6 +87,30 @@ if {[info exists eco_long_net_slew_ps]} {
   utl::info FLW 99 "[llength $buffered] long nets buffered at their middle: $buffered"
 }
 
+# SCAN INPUT HOLD
+# The full detailed route that ends the stage moves clock and data wires
+# alike. In the second release run two scan hops from the port registers
+# into the output stage's row buffers read 5.2 and 6.0 ps of hold at FF on
+# the route stage's wires, took no buffer in the 5 ps margin pass, and read
+# -2.7 and -2.2 ps in sign-off. A scan input's path needs no setup in
+# either mode, so each scan input below eco_scan_hold_ps of hold at FF on
+# the route stage's wires gets a hold buffer beside it here, ahead of the
+# stage's own hold passes (383 pins below 8 ps in that run).
+set eco_scan_hold_ps 8.0
+set scan_inputs {}
+foreach pin [all_registers -data_pins] {
+  if {![string match */SI [get_full_name $pin]]} continue
+  if {[get_property $pin slack_min] >= $eco_scan_hold_ps} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lappend scan_inputs $iterm
+}
+set scan_buffers 0
+foreach iterm $scan_inputs {
+  insert_net_buffer [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R scan_hold_[incr scan_buffers] [pin_position $iterm]
+}
+utl::info FLW 105 "$scan_buffers scan inputs below $eco_scan_hold_ps ps of hold at FF get a hold buffer"
+
 # CLOCK DRIVERS AFTER THE FULL ROUTE
 # The top's ECO stage routes every net again, its clock nets too, so a
 # clock pin's slew after it can lie above what the route stage's wires gave:
