@@ -78,6 +78,7 @@ symbol_store    eco         -38.2       -993         +1.7       -         0     
 gldpc_decoder   cts         +9.1        0            -0.5       -         -      1,922      release_run_2.rst
 gldpc_decoder   route       -19.7       -94          +3.9       0         -      -          release_run_2.rst
 gldpc_decoder   eco         +7.4        0            -2.7       -         0      2,106      release_run_2.rst
+gldpc_decoder   eco         +6.0        0            +1.9       -         0      2,126      release_run_2.rst
 check_proc      eco_b       +5.5        0            +4.7       -         0      3,244      release_run_2.rst
 gldpc_decoder   eco_b       -46.4       -1,572       -18.3      -         0      2,140      release_run_2.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================

@@ -33,19 +33,19 @@ check_proc_b,wire_length_um,102878
 gldpc_decoder,bench_frame_cycles,889
 gldpc_decoder,bench_iteration_cycles,296
 gldpc_decoder,bench_landing_cycles,72
-gldpc_decoder,cell_area_um2,2106.23
+gldpc_decoder,cell_area_um2,2126.42
 gldpc_decoder,core_area_um2,101945
 gldpc_decoder,die_area_um2,104845
 gldpc_decoder,excepted_endpoints,868
 gldpc_decoder,exceptions,12
-gldpc_decoder,hold_slack_ns,-0.002739
+gldpc_decoder,hold_slack_ns,0.003763
 gldpc_decoder,max_delays_ns,12.727
 gldpc_decoder,period_ns,0.909
-gldpc_decoder,power_mw,230.58
-gldpc_decoder,setup_slack_ns,0.003873
+gldpc_decoder,power_mw,230.582
+gldpc_decoder,setup_slack_ns,0.003776
 gldpc_decoder,synth_cells,6961
 gldpc_decoder,timed_endpoints,14264
-gldpc_decoder,wire_length_um,184452
+gldpc_decoder,wire_length_um,184693
 gldpc_decoder_b,bench_frame_cycles,889
 gldpc_decoder_b,bench_iteration_cycles,296
 gldpc_decoder_b,bench_landing_cycles,72

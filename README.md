@@ -12,26 +12,27 @@ times, symbol_store) in ASAP7.
 ![Top level after routing](doc/layout.png)
 
 The design is **not signed off**. The second `make signoff` from a fresh
-clone, meant as release 1.0, ran on commits 4ee75c6 to 776d036, whose
+clone, meant as release 1.0, ran on commits 4ee75c6 to dc9047e, whose
 revision A stage inputs are those of this commit (`runs/release_run_2.rst`;
 it was stopped twice in the top's ECO stage for a fix and started again in
-its clone). Its figures are the ones below. check_proc is signed off
-(SIGNOFF PASS, setup +7.6 ps at SS, hold +4.7 ps at FF). The symbol store
-stays open on input setup (-36.7 ps at SS, 139 endpoints), input hold at SS
-(-4.4 ps) and its IR-drop share (1.11%), each after the attempts listed in
-`signoff/pending`. The top passes setup (+3.9 ps), clock and signal slew,
-routing, LVS, DRC, IR drop (0.53%), equivalence and mutants, and misses
-hold by 2.7 ps at two scan inputs (both modes), which flat timing shows
-too; check_targets finds the partition copies' port registers 30.6 to
-38.7 ps after the top's facing registers, against 30 ps. Revision B's
-check_proc ECO is signed off in that run (SIGNOFF PASS, 98 cells added, 0
-moved); the top's ECO routed incrementally to 0 markers but failed
-sign-off on equivalence (2 registers), the frozen clock tree, port
-buffers and timing; the last three have fixes in its script, the first
-has no cause yet. No release tag and no hand-off views of revision B come
-from it. Without its stops the whole target takes about 4 h 15 min on this
-machine. The RTL is frozen as of commit da2535e, with the changes listed in
-the specification's RTL freeze section. Sign-off figures are in
+its clone, and the top's ECO stage ran a third time for its hold). Its
+figures are the ones below. check_proc is signed off (SIGNOFF PASS, setup
++7.6 ps at SS, hold +4.7 ps at FF). The symbol store stays open on input
+setup (-36.7 ps at SS, 139 endpoints), input hold at SS (-4.4 ps) and its
+IR-drop share (1.11%), each after the attempts listed in `signoff/pending`.
+The top passes every check of its own (setup +3.8 ps, hold +3.8 ps in
+both modes, clock and signal slew, routing, LVS, DRC, IR drop 0.53%,
+equivalence, mutants) and is open only on levels, through the store;
+check_targets finds the partition copies' port registers up to 38.7 ps
+after the top's facing registers, against 30 ps. Revision B's check_proc
+ECO is signed off in that run (SIGNOFF PASS, 98 cells added, 0 moved).
+The top's revision B ECO is in `runs/release_run_2.rst`: its first make
+failed sign-off on equivalence (2 registers, the test-mode reset bypass,
+now fixed in the patch script), the frozen clock tree, port buffers and
+timing, and it has no passing run yet. No release tag comes from this run.
+Without its stops the whole target takes about 4 h 15 min on this machine.
+The RTL is frozen as of commit da2535e, with the changes listed in the
+specification's RTL freeze section. Sign-off figures are in
 `runs/signoff.csv`.
 
 ## Targets and results
@@ -45,8 +46,8 @@ the specification's RTL freeze section. Sign-off figures are in
 | Hold at FF, check_proc | 0 ps | +4.7 (both modes), second release run | sign-off |
 | Setup at SS, symbol_store | 0 ps | -36.7 (139 endpoints, TNS -0.763 ns, both modes), second release run | sign-off, `runs/release_run_2.rst` |
 | Hold, symbol_store | 0 ps | -4.4 at SS on 76 inputs (both modes), second release run | sign-off, `runs/release_run_2.rst` |
-| Setup at SS, gldpc_decoder | 0 ps | +3.9 (both modes), second release run | sign-off, `runs/release_run_2.rst` |
-| Hold at FF, gldpc_decoder | 0 ps | -2.7 at 2 scan inputs (both modes), second release run | sign-off, `runs/release_run_2.rst` |
+| Setup at SS, gldpc_decoder | 0 ps | +3.8 (both modes), second release run, top's ECO stage of commit dc9047e | sign-off, `runs/release_run_2.rst` |
+| Hold at FF, gldpc_decoder | 0 ps | +3.8 (both modes), same run | sign-off, `runs/release_run_2.rst` |
 | Flat timing, functional | 0 ps | setup +3.9 SS, hold -2.7 FF (shift hold +2.1), second release run | `scripts/flat_timing.tcl`, `runs/release_run_2.rst` |
 | Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.11% symbol_store, 0.53% top (second release run) | sign-off |
 | Power on the workload at TT | | 23.2 mW check_proc, 133.5 mW symbol_store, 230.6 mW top with its partitions (second release run) | sign-off |
@@ -57,7 +58,7 @@ the specification's RTL freeze section. Sign-off figures are in
 | Utilization at the floorplan | 52% / 46% | 52.0% / 46.0% | floorplan check |
 | Channels between partitions | 12 um | 11.88 um | floorplan check |
 | Layers | M6 / M7 | M6 partitions, nothing above M7 at the top | sign-off, targets check |
-| Cells, all levels | about 119,000 | 123,796 placed (second release run) | targets check |
+| Cells, all levels | about 119,000 | 124,073 placed (second release run) | sign-off's placed cells |
 | Die outline | L in a 2:1 box | 457.92 x 228.96 um, notch NE quarter, 78,634 um2 | `doc/plan.rst` |
 | Coverage, lines and branches | 90% | 99.8% / 99.8% top, 100% / 100% partitions | CI |
 | Mutants caught | 26 of 30 all, 14 of 20 control | 26 of 30, 18 of 20 | CI |
@@ -65,13 +66,10 @@ the specification's RTL freeze section. Sign-off figures are in
 Open items stand in `signoff/pending` with their figures. The main ones:
 the store's input setup and hold (its port register groups spread about
 33 ps at SS, five attempts each with its record) and its drop at the
-banks' clock delay chains (four attempts); at the top, hold at two scan
-inputs (2.7 ps short after the ECO stage's full detailed route, with no
-hold repair after it), the partition copies' port registers in
-check_targets (up to +38.7 ps against 30 ps); revision B's top
-(equivalence of sched_drain_reg and u_status_unit.frame_corrected[7]_reg
-with the patched RTL's synthesis, not yet traced, and a sign-off run of
-the script's fixes for the frozen table, port buffers and timing); the
+banks' clock delay chains (four attempts), which keep the top open on
+levels; the partition copies' port registers in check_targets (up to
++38.7 ps against 30 ps); revision B's top (a sign-off run of the script's
+fixes for equivalence, the frozen table, port buffers and timing); the
 hand-off views of revision B; and a release tag.
 
 Revision B changes two levels by ECOs on revision A's finished databases
