@@ -168,7 +168,16 @@ Project checks on revision A
     TARGETS FAIL: u_cp0 port registers at SS are +33.4 ps from the top's; u_cp0 port registers at FF are +36.2 ps from the top's; u_cp1 port registers at SS are +38.7 ps from the top's; u_cp2 port registers at FF are +30.6 ps from the top's; u_cp3 port registers at SS are +33.3 ps from the top's; u_store port registers at SS are +32.2 ps from the top's (cells 123796 (+4.0% from 119000), check_proc SLVT 0.0%, symbol_store SLVT 0.0%, gldpc_decoder SLVT 0.0%)
     FLOORPLAN PASS: check_proc, symbol_store, gldpc_decoder
 
-Flat timing's hold miss is the top's own (the same two scan inputs). In
+After the top's third ECO stage::
+
+    FLAT TIMING PASS: WNS ps func setup 3.9, func hold 2.1, shift setup 5521.7, shift hold 2.1 (check_proc finish, symbol_store finish, gldpc_decoder finish)
+    TARGETS FAIL: u_cp0 port registers at SS are +33.7 ps from the top's; u_cp0 port registers at FF are +36.6 ps from the top's; u_cp1 port registers at SS are +38.0 ps from the top's; u_cp2 port registers at FF are +30.5 ps from the top's; u_cp3 port registers at SS are +33.4 ps from the top's; u_store port registers at SS are +32.7 ps from the top's (cells 124073 (+4.3% from 119000), check_proc SLVT 0.0%, symbol_store SLVT 0.0%, gldpc_decoder SLVT 0.0%)
+
+``make handoff REVISION=A`` then wrote every level's GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF at each corner and the two stand-alone SDCs
+into ``build/handoff/A`` in 409 s (no SDC there sources another file).
+
+Before it, flat timing's hold miss was the top's own (the same two scan inputs). In
 check_targets every partition copy now lies 30.6 to 38.7 ps after the top's
 facing registers, where run E3 had only u_store over: the ECO stage
 balances each copy's clock pin to the mean register arrival less the

@@ -48,7 +48,7 @@ specification's RTL freeze section. Sign-off figures are in
 | Hold, symbol_store | 0 ps | -4.4 at SS on 76 inputs (both modes), second release run | sign-off, `runs/release_run_2.rst` |
 | Setup at SS, gldpc_decoder | 0 ps | +3.8 (both modes), second release run, top's ECO stage of commit dc9047e | sign-off, `runs/release_run_2.rst` |
 | Hold at FF, gldpc_decoder | 0 ps | +3.8 (both modes), same run | sign-off, `runs/release_run_2.rst` |
-| Flat timing, functional | 0 ps | setup +3.9 SS, hold -2.7 FF (shift hold +2.1), second release run | `scripts/flat_timing.tcl`, `runs/release_run_2.rst` |
+| Flat timing, functional | 0 ps | setup +3.9 SS, hold +2.1 FF (shift hold +2.1), second release run after the top's third ECO stage: FLAT TIMING PASS | `scripts/flat_timing.tcl`, `runs/release_run_2.rst` |
 | Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.11% symbol_store, 0.53% top (second release run) | sign-off |
 | Power on the workload at TT | | 23.2 mW check_proc, 133.5 mW symbol_store, 230.6 mW top with its partitions (second release run) | sign-off |
 | Routing | clean | 0 violations at every level (second release run) | sign-off |
