@@ -173,6 +173,10 @@ After the top's third ECO stage::
     FLAT TIMING PASS: WNS ps func setup 3.9, func hold 2.1, shift setup 5521.7, shift hold 2.1 (check_proc finish, symbol_store finish, gldpc_decoder finish)
     TARGETS FAIL: u_cp0 port registers at SS are +33.7 ps from the top's; u_cp0 port registers at FF are +36.6 ps from the top's; u_cp1 port registers at SS are +38.0 ps from the top's; u_cp2 port registers at FF are +30.5 ps from the top's; u_cp3 port registers at SS are +33.4 ps from the top's; u_store port registers at SS are +32.7 ps from the top's (cells 124073 (+4.3% from 119000), check_proc SLVT 0.0%, symbol_store SLVT 0.0%, gldpc_decoder SLVT 0.0%)
 
+    SCAN SHIFT PASS: check_proc 2 chains, 2096 flops, longest 1050; symbol_store 2 chains, 4532 flops, longest 2266; gldpc_decoder 12 chains, 16012 flops, longest 3034
+    FOURSTATE PASS: 11 control outputs known in 2090 core cycles, with 32 read-data beats and 2 control responses
+
+The scan hold buffers lie on the chains, which still shift.
 ``make handoff REVISION=A`` then wrote every level's GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF at each corner and the two stand-alone SDCs
 into ``build/handoff/A`` in 409 s (no SDC there sources another file).

@@ -26,6 +26,9 @@ equivalence, mutants) and is open only on levels, through the store;
 check_targets finds the partition copies' port registers up to 38.7 ps
 after the top's facing registers, against 30 ps. Revision B's check_proc
 ECO is signed off in that run (SIGNOFF PASS, 98 cells added, 0 moved).
+Flat timing, the scan shift of every chain and the four-state simulation
+pass on revision A, and `make handoff REVISION=A` builds its hand-off
+views.
 The top's revision B ECO is in `runs/release_run_2.rst`: its first make
 failed sign-off on equivalence (2 registers, the test-mode reset bypass,
 now fixed in the patch script), the frozen clock tree, port buffers and
