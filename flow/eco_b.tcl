@@ -649,6 +649,13 @@ while {1} {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    # A tree root on its rule of double spacing keeps its markers beside
+    # the rails, as in the ECO stage: the top's full route stayed at 307
+    # markers, most between the supply nets and the output stage's gated
+    # clock roots. It goes back on the kit's rules, which sign-off judges.
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
   }
   utl::warn FLW 101 "[llength $nets] nets at the route's markers are routed again: $nets"
 }

@@ -229,5 +229,36 @@ Causes and fixes, each now in ``flow/eco_b.tcl`` or the configuration:
   frame_corrected[7] is one of the new count flops; the other seven bits
   pass. The patch script proved 36 signal matches and refuted one by z3.
 
-The second make of gldpc_decoder_b, on commit 7c2cbc5, is recorded below
-once its sign-off has ended.
+The equivalence miss was traced after the run by simulating the ECO's
+netlist against revision B's synthesis with the patch script's own
+functions, and proving the two registers' next states with z3: they agree
+while test_mode is 0. Revision B's synthesis reads rst_n in both cones,
+through the core reset's test-mode bypass, and the ECO's cones read the
+reset synchronizer's output instead. The patch script held test_mode at 0
+as well as scan_en, so it proved that match; sign-off holds only scan_en.
+Commit 3174d61 holds only scan_en, and the new patch takes the bypass's
+outputs (_06896_ and _06897_) where the old one took
+u_core_reset_sync.stage[1]_reg, with the same 181 cells.
+
+Second make of gldpc_decoder_b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second ``make gldpc_decoder_b`` on the top of the third ECO stage
+(commit dc9047e, with every fix above) added 221 patch cells and 64
+buffers for slew and timing (285 cells) and resized 3 cells of revision A.
+Its incremental detailed route stopped in its third pass on a pin without
+an access point, and the script fell back to the full route from the
+guides, as written::
+
+    [ERROR DRT-1231] Pin u_output_stage.g_buffer\[0\].g_byte\[87\].stored\[3\]_reg/D does not have access point
+    [WARNING FLW-0100] u_output_stage.g_buffer\[0\].g_byte\[87\].stored\[3\]_reg/D had no access point; 12785 nets lose their wires for a full detailed route
+
+The full route stayed at 307 markers from its fifth pass to its twelfth
+(173 metal spacing, 87 shorts, 39 end-of-line keep-outs; 144 of them on
+VDD or VSS, the most beside the output stage's gated clock roots, which
+carry the tree's rule of double spacing). The ECO stage of revision A
+routes the same roots clean because it takes that rule off every net at a
+marker before it routes them again; the revision B script did not, and
+now does (not yet run). The make was still in its pass over the markers'
+nets when this was written, so revision B's top has no sign-off run of
+this make, and none of revision B's project checks ran on it.
