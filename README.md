@@ -22,9 +22,11 @@ setup (-36.7 ps at SS, 139 endpoints), input hold at SS (-4.4 ps) and its
 IR-drop share (1.11%), each after the attempts listed in `signoff/pending`.
 The top passes every check of its own (setup +3.8 ps, hold +3.8 ps in
 both modes, clock and signal slew, routing, LVS, DRC, IR drop 0.53%,
-equivalence, mutants) and is open only on levels, through the store;
-check_targets finds the partition copies' port registers up to 38.7 ps
-after the top's facing registers, against 30 ps. Revision B's check_proc
+equivalence, mutants) and is open on levels, through the store; its whole
+run still failed slack on the pending row of the hold miss that this ECO
+stage removed, and slack passed in a run of its own once the row was
+gone. check_targets finds the partition copies' port registers up to
+38.0 ps after the top's facing registers, against 30 ps. Revision B's check_proc
 ECO is signed off in that run (SIGNOFF PASS, 98 cells added, 0 moved).
 Flat timing, the scan shift of every chain and the four-state simulation
 pass on revision A, and `make handoff REVISION=A` builds its hand-off
@@ -32,7 +34,10 @@ views.
 The top's revision B ECO is in `runs/release_run_2.rst`: its first make
 failed sign-off on equivalence (2 registers, the test-mode reset bypass,
 now fixed in the patch script), the frozen clock tree, port buffers and
-timing, and it has no passing run yet. No release tag comes from this run.
+timing; its second make, with those fixes, fell back to a full route that
+stayed at 307 markers beside the output stage's gated clock roots, which
+the script now takes off their double-spacing rule (not yet run). It has
+no passing run. No release tag comes from this run.
 Without its stops the whole target takes about 4 h 15 min on this machine.
 The RTL is frozen as of commit da2535e, with the changes listed in the
 specification's RTL freeze section. Sign-off figures are in
