@@ -263,7 +263,10 @@ revb_rtl:
 # reads and never writes. The patched RTL is synthesized by the synth stage's
 # script in a folder whose build/LEVEL is build/LEVEL_b, the patch is traced
 # from that netlist to revision A's final one, and the ECO writes the
-# database, netlist and SPEF. GDS and the check processor's views come from
+# database, netlist and SPEF; its detailed route runs in a session of its
+# own, which exits with code 3 where the incremental route stops on a pin
+# without an access point, and make then starts the full route in a new
+# session (flow/eco_b_route.tcl). GDS and the check processor's views come from
 # the finish and views stages' scripts, run unchanged in the same kind of
 # folder under build/revb/stage. The top's GDS takes check_proc_b's layout
 # and the symbol store's.
@@ -296,6 +299,9 @@ $(1)_b: revb_rtl build/$(1)/finish.stamp $(if $(filter gldpc_decoder,$(1)),check
 	  --revision-b build/$(1)_b/synth.v --liberty $(call eco_b_libraries,$(1)) --out build/$(1)_b/patch.tcl,patch)
 	@$$(call eco_b_step,$(1),LEVEL=$(1) SDC=$(call sdc_file,$(1)) ECO_THREADS=$(ECO_B_THREADS_$(1)) \
 	  openroad -no_init -exit -threads $(ECO_B_THREADS_$(1)) flow/eco_b.tcl,eco)
+	@$$(call eco_b_step,$(1),export LEVEL=$(1) SDC=$(call sdc_file,$(1)) ECO_THREADS=$(ECO_B_THREADS_$(1)); \
+	  ROUTE_MODE=incremental openroad -no_init -exit -threads $(ECO_B_THREADS_$(1)) flow/eco_b_route.tcl || \
+	  { test $$$$? -eq 3 && ROUTE_MODE=full openroad -no_init -exit -threads $(ECO_B_THREADS_$(1)) flow/eco_b_route.tcl; },route)
 	@$$(call eco_b_step,$(1),cd $(call eco_b_stage,$(1)) && LEVEL=$(1) klayout -b -r flow/gds.py,gds)
 	$(if $(filter check_proc,$(1)),@for corner in SS TT FF; do \
 	  $$(call eco_b_step,$(1),cd $(call eco_b_stage,$(1)) && LEVEL=$(1) CORNER=$$$$corner VIEW_SOURCE=final \

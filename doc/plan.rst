@@ -778,8 +778,11 @@ functional patch, so we derive it from two netlists:
   are routed again (incremental global route, then detailed route), and the
   gaps take plain fill. Where the incremental detailed route stops on a pin
   without an access point (DRT-1231), as the top's revision A ECO stage did
-  in every build, every signal wire is taken off and the level is routed
-  again from its guides, with its cells where the ECO left them.
+  in every build, a new session takes every signal wire off and routes the
+  level again from its guides, with its cells where the ECO left them. The
+  route runs in a session of its own for this reason: after a stopped
+  route, a full route in the same session kept 307 markers where the
+  stopped pass had worked.
 
 The partition pins, the outline and the clock tree stay frozen, and the
 ECO adds or moves at most 300 cells a level. Revision B's sign-off

@@ -569,122 +569,14 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# DETAILED ROUTE
-# The route is incremental: only the nets above keep no wires. On the top,
-# a few untouched two-pin nets (a tie next to its flop) came out of the
-# incremental global route with guides that miss a pin (DRT-0222); those
-# nets lose their wires, are routed globally again, and the route runs once
-# more. The incremental route can also stop on a pin without an access
-# point (DRT-1231), as the top's revision A ECO stage did in every build:
-# a kept wire brings the pin into a worker whose box holds none of the
-# access points computed afresh for its cell (flow/eco.tcl). Every signal
-# wire is then taken off, the guides stay, and the whole level is routed
-# again from its guides; nets at markers left after that are routed once
-# more, up to three times. The router runs at global level, because inside
-# a proc its own script misses its variables.
-proc unroute_all {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-proc marker_nets {report} {
-  set file [open $report]
-  set names {}
-  foreach {all name} [regexp -all -inline -line {net:(\S+)} [read $file]] {
-    if {$name ni {VDD VSS}} {
-      lappend names $name
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
-set full_route 0
-set unguided_retries 0
-set marker_retries 0
-while {1} {
-  utl::teeStringBegin
-  set route_failed [catch {detailed_route -output_drc $out_dir/reports/eco_b_drc.rpt \
-    -droute_end_iter $eco_route_iterations -verbose 1} route_error]
-  set route_messages [utl::teeStringEnd]
-  if {$route_failed} {
-    set unguided {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) is not visited by any guide} $route_messages] {
-      lappend unguided $pin
-    }
-    if {[llength $unguided] > 0 && [incr unguided_retries] <= 1} {
-      utl::info FLW 88 "[llength $unguided] pins without guides: $unguided"
-      global_route -start_incremental
-      foreach pin $unguided {
-        set slash [string last / $pin]
-        set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        $iterm disconnect
-        $iterm connect $net
-      }
-      global_route -end_incremental
-      continue
-    }
-    if {!$full_route && [regexp {Pin (\S+) does not have access point} $route_messages -> blocked]} {
-      set full_route 1
-      utl::warn FLW 100 "$blocked had no access point; [unroute_all] nets lose their wires for a full detailed route"
-      continue
-    }
-    utl::error FLW 87 "detailed routing failed: $route_error"
-  }
-  set nets [marker_nets $out_dir/reports/eco_b_drc.rpt]
-  if {[llength $nets] == 0 || [incr marker_retries] > 3} break
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    # A tree root on its rule of double spacing keeps its markers beside
-    # the rails, as in the ECO stage: the top's full route stayed at 307
-    # markers, most between the supply nets and the output stage's gated
-    # clock roots. It goes back on the kit's rules, which sign-off judges.
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
-  utl::warn FLW 101 "[llength $nets] nets at the route's markers are routed again: $nets"
-}
-set drc_file [open $out_dir/reports/eco_b_drc.rpt]
-set drc_count [regexp -all -line {^\s*violation type:} [read $drc_file]]
-close $drc_file
-
-# FINAL DATABASE
-global_connect
-check_supplies
-write_db $out_dir/final.odb
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
-
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/final.spef
-}
-
-# REPORT
-write_report $out_dir/reports/eco_b.txt [concat \
-  [list "revision A, extracted"] $before \
-  [list [format "cells added     %d" [llength $new_insts]] [format "cells removed   %d" $removed] \
-        [format "registers renamed %d" [llength $eco_renamed]] [format "nets routed again %d" [llength $live_nets]] \
-        "revision B, extracted"] \
-  [timing_summary] [port_register_clocks] [cell_summary] [list [format "DRC markers     %d" $drc_count]]]
-report_checks -path_delay max -scenes SS -group_path_count 5 > $out_dir/reports/eco_b_paths.txt
-report_checks -path_delay min -scenes FF -group_path_count 5 >> $out_dir/reports/eco_b_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_b_electrical.txt
+# PLACED DATABASE
+# The route runs in a session of its own (flow/eco_b_route.tcl), which
+# reads this database and the figures that the report takes from here.
+write_db $out_dir/placed.odb
+set state [open $out_dir/placed_state.tcl w]
+puts $state [list set before $before]
+puts $state [list set cells_added [llength $new_insts]]
+puts $state [list set cells_removed $removed]
+puts $state [list set registers_renamed [llength $eco_renamed]]
+puts $state [list set nets_routed [llength $live_nets]]
+close $state
