@@ -139,6 +139,136 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 102 "[dict size $resized] clock drivers one size larger for slew from $top_clock_slew_ps ps: $resized"
 
+# PARTITION PORT REGISTERS
+# The balance step brings each copy's clock pin to the mean register arrival
+# less the partition's insertion delay. A partition's port registers sit
+# 22 ps (check_proc) and 32 ps (symbol_store) above that insertion delay at
+# SS, and the top's registers that face the partitions 11 ps below the mean,
+# so in the second release run the copies' port registers arrived 30.5 to
+# 38.0 ps after the facing registers, against the plan's 30 ps. Each copy's
+# chain is therefore judged again against the facing registers, at SS (late
+# arrivals) and FF (early ones), with the partition's port register latency
+# from its own final report, and loses the links nearest its pin, or gains
+# balance links, while that lowers the larger of the two offsets by more
+# than the tree's tolerance. On a copy of that run's route stage each copy
+# lost one link (30 to 43 ps), and the copies then lay 5.1 to 25.0 ps from
+# the facing registers, with sign-off's setup at +2.5 ps and hold at
+# +2.4 ps (runs/top_port_register_offset.rst).
+proc facing_registers {iterm} {
+  set backward [$iterm isInputSignal]
+  set found {}
+  set seen {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] && [dict size $seen] < 16} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach other [$net getITerms] {
+      if {$backward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+      set master [[$other getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        lappend found [[$other getInst] getName]
+        continue
+      }
+      foreach next [[$other getInst] getITerms] {
+        if {$backward ? [$next isInputSignal] : [$next isOutputSignal]} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_register_latency {partition} {
+  set report [open build/$partition/reports/final.txt]
+  set text [read $report]
+  close $report
+  if {![regexp {latency SS\s+([-0-9.]+) to ([-0-9.]+) ps} $text -> ss_low ss_high] ||
+      ![regexp {latency FF\s+([-0-9.]+) to ([-0-9.]+) ps} $text -> ff_low ff_high]} {
+    utl::error FLW 107 "build/$partition/reports/final.txt gives no port register latency"
+  }
+  return [list [expr {($ss_low + $ss_high) / 2}] [expr {($ff_low + $ff_high) / 2}]]
+}
+
+set copy_pins {}
+set facing {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $partitions [[$inst getMaster] getName]] < 0} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match scan_* $pin] || $pin in {clk rst_n} || [$iterm getNet] eq "NULL"} continue
+    foreach register [facing_registers $iterm] {
+      dict set facing $register 1
+    }
+  }
+  dict set copy_pins [$inst getName] [list [get_pins [$inst getName]/clk] [[$inst getMaster] getName]]
+}
+set facing_late {}
+set facing_early {}
+foreach register [dict keys $facing] {
+  foreach pin [get_pins -quiet -of_objects [get_cells $register] -filter "is_clock == 1"] {
+    lappend facing_late [get_property $pin arrival_max_rise]
+    lappend facing_early [get_property $pin arrival_min_rise]
+  }
+}
+if {[llength $facing_late] == 0} {
+  utl::error FLW 108 "no register of the top faces a partition"
+}
+set facing_late [expr {[tcl::mathop::+ {*}$facing_late] / [llength $facing_late]}]
+set facing_early [expr {[tcl::mathop::+ {*}$facing_early] / [llength $facing_early]}]
+
+proc copy_offsets {pin partition} {
+  lassign [port_register_latency $partition] late early
+  return [list [expr {[get_property $pin arrival_max_rise] + $late - $::facing_late}] \
+    [expr {[get_property $pin arrival_min_rise] + $early - $::facing_early}]]
+}
+
+proc offset_cost {offsets} {
+  return [expr {max(abs([lindex $offsets 0]), abs([lindex $offsets 1]))}]
+}
+
+set link_estimate {17.0 9.0}
+set port_report {}
+dict for {copy entry} $copy_pins {
+  lassign $entry pin partition
+  set offsets [copy_offsets $pin $partition]
+  set found $offsets
+  set action {}
+  set clock_iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set link [$driver getInst]
+    if {![string match ${copy}_*delay_*_buffer [$link getName]]} break
+    set late [expr {[get_property [get_pins [$link getName]/Y] arrival_max_rise] \
+      - [get_property [get_pins [$link getName]/A] arrival_max_rise]}]
+    set early [expr {[get_property [get_pins [$link getName]/Y] arrival_min_rise] \
+      - [get_property [get_pins [$link getName]/A] arrival_min_rise]}]
+    set after [list [expr {[lindex $offsets 0] - $late}] [expr {[lindex $offsets 1] - $early}]]
+    if {[offset_cost $after] >= [offset_cost $offsets] - $cts_balance_tolerance_ps} break
+    remove_clock_link $link
+    set offsets $after
+    lappend action [format "-%.1f" $late]
+  }
+  if {$action eq "" && $driver ne "NULL"} {
+    set location [[$driver getInst] getLocation]
+    while {1} {
+      set after [lmap offset $offsets estimate $link_estimate {expr {$offset + $estimate}}]
+      if {[offset_cost $after] >= [offset_cost $offsets] - $cts_balance_tolerance_ps} break
+      insert_clock_buffer [$clock_iterm getNet] [list $clock_iterm] $cts_balance_buffer \
+        ${copy}_port_delay_[incr link_count] $location
+      set offsets $after
+      lappend action "+1"
+    }
+  }
+  lappend port_report [format "%s %+.1f/%+.1f ps, links %s, then about %+.1f/%+.1f ps" $copy \
+    {*}$found [expr {$action eq "" ? "kept" : [join $action " "]}] {*}$offsets]
+}
+utl::info FLW 106 [format "copies' port registers against the facing registers (%d, %.1f ps at SS, %.1f ps at FF): %s" \
+  [dict size $facing] $facing_late $facing_early [join $port_report {; }]]
+
 # PARTITION CLOCK PINS
 # The balance step puts a new link of a partition's delay chain where the
 # chain's last driver stood. In the release run of commit 4ee75c6 the
