@@ -42,7 +42,11 @@ synth_command = LEVEL=$(1) RTL_FILES="$(call rtl_files,$(1))" yosys -c flow/synt
 THREADS_check_proc ?= 4
 THREADS_symbol_store ?= 11
 THREADS_gldpc_decoder ?= 12
-openroad_command = LEVEL=$(1) SDC=$(call sdc_file,$(1)) openroad -no_init -exit -threads $(THREADS_$(1)) flow/$(2).tcl
+# The top's initial placement solves in parallel: at 12 threads four runs
+# from one database gave four placements, and at one thread two runs gave
+# the same one, in under a minute.
+THREADS_gldpc_decoder_global_place ?= 1
+openroad_command = LEVEL=$(1) SDC=$(call sdc_file,$(1)) openroad -no_init -exit -threads $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1))) flow/$(2).tcl
 floorplan_command = $(call openroad_command,$(1),floorplan)
 pdn_command = $(call openroad_command,$(1),pdn)
 global_place_command = $(call openroad_command,$(1),global_place)

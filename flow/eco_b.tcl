@@ -386,9 +386,12 @@ repair_design -slew_margin $eco_slew_margin -cap_margin 20 -max_utilization 90
 # repaired to zero: with the level's margin (5 ps at the top) the estimates
 # called for 48 hold buffers, and the top's ECO came to 311 added cells
 # against the limit of 300, with hold met on the extracted routes but for
-# revision A's own two scan inputs.
+# revision A's own two scan inputs. The setup repair neither removes a
+# buffer nor swaps pins: on the top of the third release build both would
+# join a held net's loads (ODB-0373 on a revision A net).
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 90 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 90 -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 1 -max_utilization 90
 foreach object [concat $held_nets $held_insts] {
   $object setDoNotTouch 0
