@@ -11,7 +11,16 @@ times, symbol_store) in ASAP7.
 
 ![Top level after routing](doc/layout.png)
 
-The design is **not signed off**. The second `make signoff` from a fresh
+The design is **not signed off**. A third `make signoff` from a fresh
+clone of commit 07e93f4 (`runs/release_run_3.rst`) found the top's global
+placement not repeatable at 12 threads: its top came out at setup -16.0 ps
+and port skew 46.9 ps, check_proc passed and the store stayed as below.
+Commit 37fc42d places the top at one thread, which repeats, but that
+placement misses setup by 40.8 ps at rd_valid and hold by 7.6 ps; the
+copies' port register check (commit 7abcbf6) passes on both placements
+tried (`runs/top_port_register_offset.rst`). No build of the current
+commit closes the top, and no release tag is made. The figures below are
+those of the second run, whose placement closed the top. The second `make signoff` from a fresh
 clone, meant as release 1.0, ran on commits 4ee75c6 to dc9047e, whose
 revision A stage inputs are those of this commit (`runs/release_run_2.rst`;
 it was stopped twice in the top's ECO stage for a fix and started again in
