@@ -81,6 +81,14 @@ gldpc_decoder   eco         +7.4        0            -2.7       -         0     
 gldpc_decoder   eco         +6.0        0            +1.9       -         0      2,126      release_run_2.rst
 check_proc      eco_b       +5.5        0            +4.7       -         0      3,244      release_run_2.rst
 gldpc_decoder   eco_b       -46.4       -1,572       -18.3      -         0      2,140      release_run_2.rst
+gldpc_decoder   eco         +2.5        0            -3.0       -         0      2,125      top_port_register_offset.rst
+gldpc_decoder   cts         -23.9       -26          +1.2       -         -      1,900      release_run_3.rst
+gldpc_decoder   route       -171.7      -7,959       -6.7       0         420    2,181      release_run_3.rst
+gldpc_decoder   eco         -16.0       -74          +4.8       -         0      2,220      release_run_3.rst
+gldpc_decoder   eco_b       -13.6       -53          +5.1       -         0      2,257      release_run_3.rst
+gldpc_decoder   cts         -58.0       -201         +1.4       -         -      -          release_run_3.rst
+gldpc_decoder   route       -40.6       -80          -12.8      0         436    2,067      release_run_3.rst
+gldpc_decoder   eco         -47.7       -234         -7.6       -         0      2,102      release_run_3.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock
