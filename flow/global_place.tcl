@@ -27,8 +27,15 @@ if {[info exists port_register_reach_um]} {
 }
 
 # GLOBAL PLACEMENT
+set gate_cells {}
+if {[info exists place_gate_clock_advance_ps]} {
+  set gate_moves [model_clock_gates $place_gate_clock_advance_ps FIRM]
+  utl::info FLW 111 "[llength $gate_moves] clock gates placed at their registers: $gate_moves"
+  set gate_cells [lmap move $gate_moves {lindex $move 0}]
+}
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-foreach name $port_cells {
+foreach name [concat $port_cells $gate_cells] {
   [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 

@@ -13,6 +13,10 @@ foreach vt {R L SL} {
     set_dont_use *_ASAP7_75t_$vt
   }
 }
+if {[info exists place_gate_clock_advance_ps]} {
+  set gate_moves [model_clock_gates $place_gate_clock_advance_ps PLACED]
+  utl::info FLW 112 "[llength $gate_moves] clock gates moved to their registers: $gate_moves"
+}
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

@@ -146,3 +146,48 @@ proc farthest_port_register {} {
   }
   return $worst
 }
+
+# CLOCK GATES BEFORE THE TREE
+# The tree builder moves each clock gate to the middle of its registers, and
+# the gate's clock arrives ahead of theirs by the gate's own subtree: on the
+# top's first one-thread placement the input stage's main gate was clocked
+# at 296 ps against its registers' 499 ps at SS, 80 um from where placement
+# had put it. Before the tree the clock is ideal, so placement and its
+# repair saw the gate's enable path from rd_valid with time to spare, and
+# after the tree it missed setup by 58 ps. Each gate whose registers are
+# already placed therefore goes where the tree will put it, and the clock
+# pin of every gate takes the advance as an ideal latency, so that
+# timing-driven placement and repair see the enable paths as the tree will
+# leave them. It returns the gates that moved, each with its distance.
+proc model_clock_gates {advance_ps status} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set_clock_latency [expr {-$advance_ps}] [get_pins [$gate getName]/CLK]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set all_placed 1
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $gate || ![$iterm isInputSignal]} continue
+      if {![$inst isPlaced]} {
+        set all_placed 0
+        break
+      }
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {!$all_placed || $count == 0} continue
+    lassign [$gate getLocation] old_x old_y
+    set x [expr {$sum_x / $count - [[$gate getMaster] getWidth] / 2}]
+    set y [expr {$sum_y / $count - [[$gate getMaster] getHeight] / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus $status
+    lappend lines [list [$gate getName] [format "%.1f um" [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]]
+  }
+  return $lines
+}

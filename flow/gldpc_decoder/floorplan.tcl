@@ -130,7 +130,16 @@ proc place_below {pins} {
   return [list [expr {$from - 1.0}] [expr {$to + 1.0}]]
 }
 
-place_edge_pins [concat {rd_ready rd_valid rd_last} [prefix_pins {rd_data}]] west 2.0 [expr {$die_height / 2 - 2.0}]
+# rd_valid reaches the input stage's main clock gate, which the tree puts
+# among the rd_data registers, and its enable path is the tightest of the
+# read port (the gate is clocked some 200 ps ahead of the registers). With
+# the handshake pins at the south end of the span, 54 um from the middle of
+# the data pins, that path missed setup by 40.8 ps; they now stand in the
+# middle of the data pins.
+set read_data_pins [prefix_pins {rd_data}]
+set read_half [expr {[llength $read_data_pins] / 2}]
+place_edge_pins [concat [lrange $read_data_pins 0 [expr {$read_half - 1}]] {rd_ready rd_valid rd_last} \
+  [lrange $read_data_pins $read_half end]] west 2.0 [expr {$die_height / 2 - 2.0}]
 
 # South edge, west to east
 set store_east [lindex [box_um $store] 2]

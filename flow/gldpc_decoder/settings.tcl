@@ -24,6 +24,10 @@ set partition_strap_clearance_um 1.0
 # than 900 ps of its cycle inside, so 25 um costs it nothing.
 set port_register_reach_um 25.0
 set place_density 0.60
+# The tree clocks a gate ahead of its registers by about this much (the
+# input stage's main gate at 296 ps against 499 ps at SS, one-thread
+# placement of commit 37fc42d); placement times the enable paths with it.
+set place_gate_clock_advance_ps 200
 set repair_vts {R L}
 
 # SCAN
