@@ -43,8 +43,9 @@ Pins
   blockage there, so that the chip places its encoder in the notch and routes
   across it only on M8 and above. Nothing of the block stands above M7, so
   the chip's M8 and M9 straps may cross the whole box.
-- rd_ pins are on the west edge. m_axis_, s_axil_, clocks, resets and test
-  pins are on the south edge.
+- rd_ pins are on the west edge, from 2 um to the middle of the edge, with
+  rd_ready, rd_valid and rd_last between the two halves of rd_data. m_axis_,
+  s_axil_, clocks, resets and test pins are on the south edge.
 - Outputs are driven from registers. Input budgets and output budgets are in
   the block's SDC and Liberty view (rd_ 360 ps, m_axis_ 450 ps, s_axil_ 820 ps
   outside the block).

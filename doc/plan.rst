@@ -514,7 +514,8 @@ symbol_store    2,434 um2     4,494 um2 (16)  46%    189.8 x 79.4 um 193.9 x 83.
   face-to-face pairs (MY, then R0) that share a 12 um pin channel, and
   neighbouring pairs stand back to back. The crossbar and arbiter sit east of
   them, next to the inner corner.
-- rd_ pins are on the west edge beside input_stage. m_axis_, s_axil_, clocks,
+- rd_ pins are on the west edge beside input_stage, rd_ready, rd_valid and
+  rd_last in the middle of the rd_data pins. m_axis_, s_axil_, clocks,
   resets and test pins are on the south edge. No pin is on the notch's edges.
 
 Boundary budgets
@@ -590,6 +591,16 @@ arrival at the registers, which every budget counts from.
   registers' mean is fed from an earlier driver, and one whose registers are
   early takes delay buffers ahead of it. The m_axis_ port registers sit
   behind the output stage's data gate.
+- The tree builder moves each clock gate to the middle of its registers, and
+  the gate is clocked about 200 ps ahead of them (its own subtree). Before
+  the tree the clock is ideal, so the top's placement puts each gate there
+  first and gives its clock pin a 200 ps advance as an ideal latency; the
+  timing-driven placement and the placement's repair then time the enable
+  paths as the tree will leave them. Without this the input stage's main
+  gate, whose enable comes from rd_valid, missed setup by 58 ps after the
+  tree and by 40.8 ps at sign-off on the one-thread placement; with it the
+  tree stage ends at +0.4 ps (run record Top: clock gates placed before the
+  tree).
 - The tree's root nets take a rule of double width and spacing at
   check_proc and at the top.
 
