@@ -368,7 +368,31 @@ foreach inst [$block getInsts] {
     lappend held_insts $inst
   }
 }
+# Revision A's nets keep their extracted wires and only the nets that the
+# patch touches are estimated. With every net estimated from placement, on
+# the one-thread placement of commit db2b36f, the top read hold misses of up
+# to 90 ps at FF on 330 endpoints that revision A's extracted routes time
+# at no less than -3.3 ps, and the hold repair put 96 buffers on the
+# patch's nets, 151 repair cells in all beside the patch's 221.
 estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $start_dir/final.spef
+}
+set estimated_nets {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $estimated_nets [$net getName]]} continue
+    set sta_net [lindex [get_nets -quiet [$net getName]] 0]
+    if {$sta_net eq ""} {
+      utl::error FLW 116 "net [$net getName] of the patch is not in the timing graph"
+    }
+    est::estimate_parasitic_net $sta_net
+    dict set estimated_nets [$net getName] 1
+  }
+}
+sta::delays_invalid
+utl::info FLW 117 "[dict size $estimated_nets] nets of the patch estimated from placement, the others on revision A's extracted wires"
 set before_repair {}
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1

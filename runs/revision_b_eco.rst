@@ -182,3 +182,40 @@ pins, pin order, outline, clock tree), the goals (98 added, 0 moved, sum
 98 against 300), DRC, LVS and IR drop pass in the same run. The top's
 revision B ECO has not run on a rebuilt revision A in this build, and the
 scan shift of revision B's chains was not run on it.
+
+The top's revision B on extracted wires
+---------------------------------------
+
+The ECO script repaired the patch's nets on placement estimates of every
+net. On the top of commit db2b36f (record Top: clock gates placed before
+the tree; that top's ECO stage of one pass) the estimates read revision
+A's control port at up to -90 ps of hold at FF on 330 endpoints, which
+revision A's extracted routes time at no less than -3.3 ps, and the hold
+repair put 96 buffers on the patch's nets. The script now reads revision
+A's extracted SPEF after the estimate, so that every net of revision A
+keeps its extracted wires, and estimates again only the 357 nets that a
+new cell touches (``est::estimate_parasitic_net``, FLW-0117).
+
+Both runs below ran the top's ECO, its route session and GDS at ten
+threads on that top, with check_proc_b of the third release run; sign-off
+did not run on them.
+
+=============================  ===================  ===================
+Figure                         Every net estimated  Revision A extracted
+=============================  ===================  ===================
+patch cells                    221                  221
+repair buffers (FLW-0091)      151                  57
+  of them for hold             96                   3
+cells added                    372                  278
+setup WNS at SS, routed        -99.2 ps             -105.8 ps
+hold WNS at FF, routed         -8.4 ps              -5.2 ps
+DRC markers                    0                    0
+=============================  ===================  ===================
+
+Setup misses in both at the new frame_corrected counters, from
+u_status_unit.status_count[9]_reg through eight repeaters that repair_design
+put on its long net and nine levels of the patch's logic (-105.8 ps); the
+setup repair, which may not buffer revision A's nets, ended at -46.9 ps on
+its estimates. The hold left (-5.2 ps) is revision A's own miss at u_cp3's
+command_index inputs. Revision B's top therefore stays open on setup on
+this revision A.
