@@ -53,7 +53,7 @@ global_place_command = $(call openroad_command,$(1),global_place)
 place_command = $(call openroad_command,$(1),place) && LEVEL=$(1) klayout -b -r flow/image.py
 cts_command = $(call openroad_command,$(1),cts)
 route_command = $(call openroad_command,$(1),route)
-eco_command = $(call openroad_command,$(1),eco)
+eco_command = $(call openroad_command,$(1),eco) || { test $$? -eq 3 && ECO_PASS=2 $(call openroad_command,$(1),eco); }
 finish_command = $(call openroad_command,$(1),finish) && LEVEL=$(1) klayout -b -r flow/gds.py
 
 # Each corner's view is written in a session of its own. Views of the

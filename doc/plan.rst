@@ -601,6 +601,14 @@ arrival at the registers, which every budget counts from.
   tree and by 40.8 ps at sign-off on the one-thread placement; with it the
   tree stage ends at +0.4 ps (run record Top: clock gates placed before the
   tree).
+- The top's ECO stage judges each partition copy's port registers against
+  the top's facing registers (check_targets allows 30 ps) and takes links
+  off the copy's clock chain or adds them. A link's load moves to the
+  driver ahead of it, so each removal is timed again and put back where it
+  does not pay. The stage judges the copies again on its extracted routes
+  and reports a copy more than 25 ps off. A second pass from the first
+  pass's database and extracted wires, which a level may allow, did not
+  help the top, which keeps one pass (run record Top: a second ECO pass).
 - The tree's root nets take a rule of double width and spacing at
   check_proc and at the top.
 

@@ -1,7 +1,25 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/clock.tcl
-read_db $out_dir/route.odb
+
+# PASSES
+# The stage starts from the routed database. A level that allows a second
+# pass (eco_passes 2) starts it from the first pass's database and its
+# extracted wires when the first pass ends with a miss that the stage
+# repairs; the first pass then exits with code 3 and make starts the second
+# in a new session. The first pass's report stays as eco_pass1.txt.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {![info exists eco_passes]} {
+  set eco_passes 1
+}
+set eco_source [expr {$eco_pass == 1 ? "route" : "eco"}]
+# Cells that a later pass adds take the pass in their names, since the
+# first pass's names stand.
+set eco_names [expr {$eco_pass == 1 ? "" : "p${eco_pass}_"}]
+if {$eco_pass > 1} {
+  file copy -force $out_dir/reports/eco.txt $out_dir/reports/eco_pass1.txt
+}
+read_db $out_dir/$eco_source.odb
 read_corner_libraries {SS FF}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set ::clock_tree_built 1
@@ -19,7 +37,7 @@ foreach vt {R L SL} {
 # pins change loses its parasitics and counts as a lumped load until it is
 # routed again.
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/route.spef
+  read_spef -corner $corner $out_dir/$eco_source.spef
 }
 set before [timing_summary]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical_before.txt
@@ -206,7 +224,7 @@ if {[info exists eco_clock_balance] && $eco_clock_balance} {
       set count [expr {int(round(-$error / $link_delay_estimate))}]
       set location [[[[[lindex $loads 0] getNet] getFirstOutput] getInst] getLocation]
       for {set step 0} {$step < $count} {incr step} {
-        insert_clock_buffer [[lindex $loads 0] getNet] $loads $cts_balance_buffer ${name}_eco_delay_[incr link_count] $location
+        insert_clock_buffer [[lindex $loads 0] getNet] $loads $cts_balance_buffer ${name}_eco_${eco_names}delay_[incr link_count] $location
       }
       set error [expr {$error + $count * $link_delay_estimate}]
       if {$count > 0} {
@@ -591,7 +609,29 @@ foreach corner {SS FF} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical.txt
 write_report $out_dir/reports/eco.txt [concat \
-  [list "routed, extracted"] $before \
+  [list [expr {$eco_pass == 1 ? "routed, extracted" : "after ECO pass 1, extracted"}]] $before \
   [list [format "hold buffers removed %d" [llength $removals]] [format "nets routed again   %d" $changed] \
         "after the ECO, extracted"] \
   [timing_summary] [port_register_clocks] [cell_summary] [list [format "DRC markers     %d" $drc_count]]]
+
+# A MISS AFTER THE PASS
+# Setup or hold below zero on the extracted routes, or a miss that the
+# level's own repairs name (eco_level_misses), calls for another pass where
+# the level allows one, and is reported otherwise.
+set misses {}
+if {[sta::worst_slack_scene SS max] < 0} {
+  lappend misses [format "setup %.1f ps at SS" [expr {[sta::worst_slack_scene SS max] * 1e12}]]
+}
+if {[sta::worst_slack_scene FF min] < 0} {
+  lappend misses [format "hold %.1f ps at FF" [expr {[sta::worst_slack_scene FF min] * 1e12}]]
+}
+if {[info commands eco_level_misses] ne ""} {
+  lappend misses {*}[eco_level_misses]
+}
+if {[llength $misses] > 0 && $eco_pass < $eco_passes} {
+  utl::warn FLW 113 "after ECO pass $eco_pass: [join $misses {; }]; pass [expr {$eco_pass + 1}] follows"
+  exit 3
+}
+if {[llength $misses] > 0} {
+  utl::warn FLW 114 "after ECO pass $eco_pass of $eco_passes: [join $misses {; }]"
+}

@@ -81,7 +81,7 @@ if {[info exists eco_long_net_slew_ps]} {
       set sy [expr {$sy + $y}]
     }
     set location [list [expr {($dx + $sx / [llength $far]) / 2}] [expr {($dy + $sy / [llength $far]) / 2}]]
-    insert_net_buffer $net $far $eco_long_net_buffer long_net_[incr buffer_count] $location
+    insert_net_buffer $net $far $eco_long_net_buffer long_net_${eco_names}[incr buffer_count] $location
     lappend buffered [format "%s %.1f ps %.0f um" $name $slew [ord::dbu_to_microns $farthest]]
   }
   utl::info FLW 99 "[llength $buffered] long nets buffered at their middle: $buffered"
@@ -107,7 +107,7 @@ foreach pin [all_registers -data_pins] {
 }
 set scan_buffers 0
 foreach iterm $scan_inputs {
-  insert_net_buffer [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R scan_hold_[incr scan_buffers] [pin_position $iterm]
+  insert_net_buffer [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R scan_hold_${eco_names}[incr scan_buffers] [pin_position $iterm]
 }
 utl::info FLW 105 "$scan_buffers scan inputs below $eco_scan_hold_ps ps of hold at FF get a hold buffer"
 
@@ -242,15 +242,23 @@ dict for {copy entry} $copy_pins {
     if {$driver eq "NULL"} break
     set link [$driver getInst]
     if {![string match ${copy}_*delay_*_buffer [$link getName]]} break
-    set late [expr {[get_property [get_pins [$link getName]/Y] arrival_max_rise] \
-      - [get_property [get_pins [$link getName]/A] arrival_max_rise]}]
-    set early [expr {[get_property [get_pins [$link getName]/Y] arrival_min_rise] \
-      - [get_property [get_pins [$link getName]/A] arrival_min_rise]}]
-    set after [list [expr {[lindex $offsets 0] - $late}] [expr {[lindex $offsets 1] - $early}]]
-    if {[offset_cost $after] >= [offset_cost $offsets] - $cts_balance_tolerance_ps} break
+    # The link's load moves to the driver ahead of it, so a link is taken
+    # off and the offsets read again; a removal that does not pay is put
+    # back. Taking a link's own delay as the gain, as first written, read
+    # the store's copy at -11.1 ps where the routed top gave +32.6 ps: the
+    # 42.7 ps link drove the clock pin's 18.9 fF, which the driver ahead of
+    # it then drove.
+    set name [string range [$link getName] 0 end-7]
+    set master [[$link getMaster] getName]
+    set location [$link getLocation]
     remove_clock_link $link
+    set after [copy_offsets $pin $partition]
+    if {[offset_cost $after] >= [offset_cost $offsets] - $cts_balance_tolerance_ps} {
+      insert_clock_buffer [$clock_iterm getNet] [list $clock_iterm] $master $name $location
+      break
+    }
+    lappend action [format "%+.1f" [expr {[lindex $after 0] - [lindex $offsets 0]}]]
     set offsets $after
-    lappend action [format "-%.1f" $late]
   }
   if {$action eq "" && $driver ne "NULL"} {
     set location [[$driver getInst] getLocation]
@@ -258,7 +266,7 @@ dict for {copy entry} $copy_pins {
       set after [lmap offset $offsets estimate $link_estimate {expr {$offset + $estimate}}]
       if {[offset_cost $after] >= [offset_cost $offsets] - $cts_balance_tolerance_ps} break
       insert_clock_buffer [$clock_iterm getNet] [list $clock_iterm] $cts_balance_buffer \
-        ${copy}_port_delay_[incr link_count] $location
+        ${copy}_port_${eco_names}delay_[incr link_count] $location
       set offsets $after
       lappend action "+1"
     }
@@ -268,6 +276,37 @@ dict for {copy entry} $copy_pins {
 }
 utl::info FLW 106 [format "copies' port registers against the facing registers (%d, %.1f ps at SS, %.1f ps at FF): %s" \
   [dict size $facing] $facing_late $facing_early [join $port_report {; }]]
+
+# The stage judges the copies again on its own extracted routes, since the
+# offsets above count a changed chain's nets as lumped loads: on the
+# one-thread placement of commit db2b36f they read u_store at -11.1 ps at
+# SS after its links went, and check_targets found +32.6 ps on the routed
+# top. A copy farther than eco_copy_offset_limit_ps from the facing
+# registers at either corner is a miss, which calls for a second pass where
+# the level allows one (eco_passes).
+proc eco_level_misses {} {
+  set late {}
+  set early {}
+  foreach register [dict keys $::facing] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $register] -filter "is_clock == 1"] {
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+  }
+  set ::facing_late [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set ::facing_early [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+  set misses {}
+  set report {}
+  dict for {copy entry} $::copy_pins {
+    set offsets [copy_offsets [get_pins $copy/clk] [lindex $entry 1]]
+    lappend report [format "%s %+.1f/%+.1f ps" $copy {*}$offsets]
+    if {[offset_cost $offsets] > $::eco_copy_offset_limit_ps} {
+      lappend misses [format "%s's port registers %+.1f/%+.1f ps from the facing registers" $copy {*}$offsets]
+    }
+  }
+  utl::info FLW 115 "copies' port registers on the extracted routes, SS/FF: [join $report {; }]"
+  return $misses
+}
 
 # PARTITION CLOCK PINS
 # The balance step puts a new link of a partition's delay chain where the

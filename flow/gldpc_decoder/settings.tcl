@@ -123,3 +123,10 @@ set eco_clock_balance 1
 # database came out of it at -5.2 ps of hold at FF (record Top: the ECO
 # stage's full detailed route).
 set eco_hold_margin_ps 5.0
+# A copy's port registers more than this far from the facing registers
+# (check_targets allows 30 ps) are reported at the end of the ECO stage. A
+# second pass from the first pass's database made the store's copy +33.5 ps
+# against +27.3 ps and left hold at -2.3 ps (run record Top: a second ECO
+# pass), so the top keeps one pass.
+set eco_passes 1
+set eco_copy_offset_limit_ps 25.0

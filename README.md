@@ -11,18 +11,28 @@ times, symbol_store) in ASAP7.
 
 ![Top level after routing](doc/layout.png)
 
-The design is **not signed off**. A third `make signoff` from a fresh
-clone of commit 07e93f4 (`runs/release_run_3.rst`) found the top's global
-placement not repeatable at 12 threads: its top came out at setup -16.0 ps
-and port skew 46.9 ps, check_proc passed and the store stayed as below.
-Commit 37fc42d places the top at one thread, which repeats, but that
-placement misses setup by 40.8 ps at rd_valid and hold by 7.6 ps; the
-copies' port register check (commit 7abcbf6) passes on both placements
-tried (`runs/top_port_register_offset.rst`). No build of the current
-commit closes the top, and no release tag is made. The figures below are
-those of the second run, whose placement closed the top. The second `make signoff` from a fresh
+The design is **not signed off**, and no release tag is made. The top is
+now placed at one thread, which repeats, and its placement times the clock
+gates as the tree leaves them (commit db2b36f,
+`runs/top_gate_placement.rst`): on that commit the top's sign-off passes
+setup, clock and port skew, routing, LVS, DRC and IR drop, and misses hold
+by 3.3 ps at three of u_cp3's inputs; flat timing misses hold by 4.5 ps
+there, and check_targets finds the store's copy +32.6 ps from the top's
+facing registers against 30 ps. The ECO stage's copy balance now times
+each link removal again, which brought the copy to +27.3 ps and hold to
+-2.5 ps in the stage's own routed figures (`runs/top_eco_second_pass.rst`;
+no sign-off, flat timing or check_targets has run on that result); a
+second ECO pass did not help and is off. These misses, each after three
+attempts, are rows of `signoff/pending`. A fourth `make signoff` on commit
+db2b36f was stopped in the top's ECO stage (`runs/release_run_4.rst`); its
+partitions came out as below. Revision B's top ECO now times revision A's
+nets on their extracted wires and adds 278 cells (was 372), but misses
+setup by 105.8 ps at its new counters on that top
+(`runs/revision_b_eco.rst`). The table's figures are those of the second
+run, whose top closed on a placement that did not repeat. The second `make signoff` from a fresh
 clone, meant as release 1.0, ran on commits 4ee75c6 to dc9047e, whose
-revision A stage inputs are those of this commit (`runs/release_run_2.rst`;
+partitions build as this commit's do (the fourth run's came out the same),
+while the top's flow has changed since (`runs/release_run_2.rst`;
 it was stopped twice in the top's ECO stage for a fix and started again in
 its clone, and the top's ECO stage ran a third time for its hold). Its
 figures are the ones below. check_proc is signed off (SIGNOFF PASS, setup
@@ -84,10 +94,13 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 the store's input setup and hold (its port register groups spread about
 33 ps at SS, five attempts each with its record) and its drop at the
 banks' clock delay chains (four attempts), which keep the top open on
-levels; the partition copies' port registers in check_targets (up to
-+38.7 ps against 30 ps); revision B's top (a sign-off run of the script's
-fixes for equivalence, the frozen table, port buffers and timing); the
-hand-off views of revision B; and a release tag.
+levels; the top's hold at u_cp3's command_index inputs (-3.3 ps at FF on
+commit db2b36f, -2.5 ps by the ECO stage's own figure with the timed link
+removal); the store's copy in check_targets (+32.6 ps on commit db2b36f,
++27.3 ps by the ECO stage's figure since, against 30 ps); revision B's top
+(setup -105.8 ps at its new counters on the top of commit db2b36f, no
+sign-off run); the hand-off views of revision B; a `make signoff` of the
+current commit from a fresh clone; and a release tag.
 
 Revision B changes two levels by ECOs on revision A's finished databases
 (specification, section Revision B). The symbol store is the same in both
