@@ -89,6 +89,12 @@ gldpc_decoder   eco_b       -13.6       -53          +5.1       -         0     
 gldpc_decoder   cts         -58.0       -201         +1.4       -         -      -          release_run_3.rst
 gldpc_decoder   route       -40.6       -80          -12.8      0         436    2,067      release_run_3.rst
 gldpc_decoder   eco         -47.7       -234         -7.6       -         0      2,102      release_run_3.rst
+gldpc_decoder   cts         +0.4        0            +2.1       -         -      1,937      top_gate_placement.rst
+gldpc_decoder   route       +13.5       0            -10.6      0         414    2,096      top_gate_placement.rst
+gldpc_decoder   eco         +11.2       0            -3.3       -         0      2,136      top_gate_placement.rst
+gldpc_decoder   eco_b       -105.8      -581         -5.2       -         0      2,173      revision_b_eco.rst
+gldpc_decoder   eco         +14.2       0            -2.5       -         0      2,136      top_eco_second_pass.rst
+gldpc_decoder   eco         +41.7       0            -2.3       -         0      -          top_eco_second_pass.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock
