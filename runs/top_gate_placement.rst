@@ -75,16 +75,19 @@ Global route, setup after repair       -108.3 ps                   +9.8 ps
 Detailed route, setup / hold           -40.6 / -12.8 ps            +13.5 / -10.6 ps
 Detailed route, markers                436                         414
 ECO, setup / hold                      -47.7 / -7.6 ps             +11.2 / -3.3 ps
-Sign-off slack                         FAIL: setup -40.8 ps,       FAIL: hold -3.3 ps at FF
-                                       hold -7.6 ps                (3 endpoints, both modes)
+Sign-off slack                         FAIL: setup -40.8 ps,       FAIL: setup +44.4 ps, hold
+                                       hold -7.6 ps                -3.3 ps at FF (3 endpoints)
 Sign-off clocks (port skew at SS)      FAIL, 49.1 ps               PASS
 Flat timing, func setup / hold         -25.5 / -7.6 ps             +3.9 / -4.5 ps
 check_targets                          TARGETS PASS                FAIL, u_store +32.6 ps at SS
 Top cells after the ECO                11,648                      12,072
 =====================================  =========================  =========================
 
-Every other sign-off check of the top passed on commit db2b36f, the levels
-check aside, which stays open through the store.
+Every other sign-off check of the top passed on commit db2b36f, but for
+the levels check, which stays open through the store, and the record
+check: the trial's folder held no sign-off run of the partitions, and its
+power read 4.2 mW against the 230.6 mW of ``runs/signoff.csv``, as in the
+one-thread trial of commit 37fc42d (4.1 mW); the cause was not read.
 
 What stays
 ----------
