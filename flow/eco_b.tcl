@@ -193,13 +193,23 @@ foreach net [lsort -unique $touched_nets] {
 utl::info FLW 83 "[llength $new_insts] cells added, $removed dead cells removed"
 
 # PLACEMENT
-# Each new cell starts at the mean of the placed pins on its nets, which
-# three passes carry through chains of new cells.
-proc pin_center {inst placed} {
+# A new gate starts at the mean of the placed loads on its output, and a
+# new flop at the mean of the placed pins on its nets; a gate whose loads
+# are not placed yet takes the mean of all its placed pins until they are.
+# Passes carry the positions back through chains of new gates. With every
+# cell at the mean of all its pins, a gate whose inputs come from across
+# the block sat between its sources, away from the register that it feeds:
+# on the top of commit db2b36f the corrected-symbol count's select of the
+# four processors' counts stood 180 um from its adder, and the path from
+# the fourth processor's count crossed the block twice, through eight
+# repeaters and back (-105.8 ps of setup at SS). Revision A's own counter
+# sits beside its register, with its inputs crossing the block once.
+proc pin_center {inst placed loads_only} {
   set x 0
   set y 0
   set count 0
   foreach iterm [$inst getITerms] {
+    if {$loads_only && ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
     foreach other [$net getITerms] {
@@ -209,6 +219,14 @@ proc pin_center {inst placed} {
       set x [expr {$x + $other_x}]
       set y [expr {$y + $other_y}]
       incr count
+    }
+    if {$loads_only} {
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
     }
   }
   return [expr {$count > 0 ? [list [expr {$x / $count}] [expr {$y / $count}]] : {}}]
@@ -221,9 +239,15 @@ foreach inst [$block getInsts] {
     dict set placed $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 12} {incr pass} {
   foreach inst $new_insts {
-    set center [pin_center $inst $placed]
+    set center ""
+    if {![[$inst getMaster] isSequential]} {
+      set center [pin_center $inst $placed 1]
+    }
+    if {$center eq ""} {
+      set center [pin_center $inst $placed 0]
+    }
     if {$center ne ""} {
       dict set placed $inst $center
     }
@@ -316,6 +340,80 @@ foreach entry $eco_new_flops {
   $scan_in connect [[$inst findITerm QN] getNet]
   lappend live_nets $chain_net [[$nearest findITerm CLK] getNet]
 }
+
+# REPEATER TAPS
+# A net of revision A that reaches a new gate may already run through
+# repeaters toward it: the processors' count registers stand by their
+# processors, and revision A's counter, beside which the new count now
+# sits, is fed through repeater chains across the block. A new gate's
+# input is taken from the net of that net's non-inverting buffer tree whose
+# nearest pin lies closest to the gate, so that the patch adds a short
+# branch at the chain's end instead of a second chain from the source (94
+# slew buffers on 17 nets without the taps). The net that it leaves is
+# routed again.
+proc buffer_tree_nets {net new_insts} {
+  set nets [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[lsearch -exact $new_insts $inst] >= 0 || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [$output getSigType] eq "SIGNAL" && [lsearch -exact $nets $output] < 0} {
+        lappend nets $output
+        lappend queue $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc nearest_pin_distance {net x y new_insts} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $new_insts [$iterm getInst]] >= 0} continue
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+set taps {}
+foreach inst $new_insts {
+  if {[[$inst getMaster] isSequential]} continue
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $new_insts [$driver getInst]] >= 0} continue
+    set tree [buffer_tree_nets $net $new_insts]
+    if {[llength $tree] < 2} continue
+    set chosen $net
+    set chosen_distance [nearest_pin_distance $net $x $y $new_insts]
+    foreach candidate [lrange $tree 1 end] {
+      set distance [nearest_pin_distance $candidate $x $y $new_insts]
+      if {$distance ne "" && ($chosen_distance eq "" || $distance < $chosen_distance)} {
+        set chosen $candidate
+        set chosen_distance $distance
+      }
+    }
+    if {$chosen ne $net} {
+      $iterm disconnect
+      $iterm connect $chosen
+      lappend live_nets $net
+      lappend taps "[$inst getName]/[[$iterm getMTerm] getName] [$chosen getName]"
+    }
+  }
+}
+utl::info FLW 118 "[llength $taps] inputs of new gates taken from a repeater of their net: $taps"
 
 # SLEW REPAIR
 # The patch's gates come from synthesis unbuffered, and their nets reach the

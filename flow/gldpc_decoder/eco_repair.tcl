@@ -335,3 +335,39 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 103 "[llength $moved_links] new links beside their partition's clock pin: $moved_links"
+
+# PARTITION INPUT HOLD
+# The steps above move each copy's clock by links whose nets count as
+# lumped loads until routed, and the routed copies' clocks came 5 to 13 ps
+# later at FF than these estimates (FLW-0106 against FLW-0115). On the top
+# of commit db2b36f, u_cp3's cmd_index[0..2] read more than 12 ps of hold
+# at FF on the route stage's wires, above the 5 ps margin pass after the
+# links changed, and -2.3 to -2.5 ps on the stage's extracted routes, with
+# over 680 ps of setup to spare. Each partition input below
+# eco_partition_hold_ps of hold at FF here, after the clock edits, gets a
+# hold buffer beside its pin, where its setup at SS keeps
+# eco_partition_hold_setup_ps; the two hold passes of the stage follow.
+set eco_partition_hold_ps 15.0
+set eco_partition_hold_setup_ps 100.0
+set partition_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins [$inst getName]/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold eq "" || $hold eq "INF" || $hold >= $eco_partition_hold_ps} continue
+    if {$setup eq "" || ($setup ne "INF" && $setup < $eco_partition_hold_setup_ps)} continue
+    lappend partition_inputs [list $iterm [format "%s %.1f ps" [get_full_name $pin] $hold]]
+  }
+}
+set partition_buffers 0
+set partition_report {}
+foreach entry $partition_inputs {
+  lassign $entry iterm text
+  insert_net_buffer [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R partition_hold_${eco_names}[incr partition_buffers] [pin_position $iterm]
+  lappend partition_report $text
+}
+utl::info FLW 119 "$partition_buffers partition inputs below $eco_partition_hold_ps ps of hold at FF after the clock edits get a hold buffer: $partition_report"
