@@ -609,6 +609,13 @@ arrival at the registers, which every budget counts from.
   and reports a copy more than 25 ps off. A second pass from the first
   pass's database and extracted wires, which a level may allow, did not
   help the top, which keeps one pass (run record Top: a second ECO pass).
+- The same edits move the copies' clocks by links whose nets count as
+  lumped loads until routed, and the routed clocks came 5 to 13 ps later at
+  FF than these estimates. A partition input below 15 ps of hold at FF
+  after the edits, with 100 ps of setup to spare, therefore gets a hold
+  buffer beside its pin ahead of the stage's hold passes; u_cp3's cmd_index
+  inputs read +5.2 ps there and -2.5 ps routed without it (run record Top:
+  partition input hold).
 - The tree's root nets take a rule of double width and spacing at
   check_proc and at the top.
 
@@ -791,8 +798,17 @@ functional patch, so we derive it from two netlists:
 - New flops are scan flops. Each one takes the clock leaf, scan enable and
   scan input of the nearest flop on its clock and drives that flop's scan
   input, so it joins the chain just ahead of it.
-- Gates that no longer drive anything are removed. New cells start at the
-  mean of their placed neighbours, only fill within 5 um is taken out, and
+- Gates that no longer drive anything are removed. A new gate starts at
+  the mean of its placed loads and a new flop at the mean of its placed
+  neighbours, so that a gate whose inputs come from across the block sits
+  by the register that it feeds, as revision A's own logic does. A new
+  gate's input on a net of revision A is taken from the net of that net's
+  non-inverting repeater tree that ends nearest to it, so the patch adds a
+  short branch at a chain's end instead of a second chain from the source.
+  With new cells at the mean of all their neighbours, the corrected-symbol
+  count's select of the four processors' counts stood 180 um from its
+  adder, and the top's revision B missed setup by 105.8 ps (run record
+  Revision B ECO, placement at the loads). Only fill within 5 um is taken out, and
   every other cell is locked while they are legalized. Only the touched nets
   are routed again (incremental global route, then detailed route), and the
   gaps take plain fill. Where the incremental detailed route stops on a pin

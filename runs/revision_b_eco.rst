@@ -219,3 +219,58 @@ setup repair, which may not buffer revision A's nets, ended at -46.9 ps on
 its estimates. The hold left (-5.2 ps) is revision A's own miss at u_cp3's
 command_index inputs. Revision B's top therefore stays open on setup on
 this revision A.
+
+Placement at the loads and taps on revision A's repeaters
+---------------------------------------------------------
+
+On the run above the worst path ran from u_status_unit.status_count[9]_reg
+at (397, 14) um, beside u_cp3, through eight repeaters to the patch's
+select of the four processors' counts (eco_cell_89, an OA222) at (215, 75)
+um, between the store and u_cp2, where the mean of its pins had put it,
+and back through two more repeaters to the adder and the new
+frame_corrected registers at about (385, 12) um. Revision A's own counter
+of corrections sits beside those registers, at (400 to 425, 10 to 15) um,
+with its inputs crossing the block once. The clock reached the launching
+register 90 ps after the new registers (port registers facing u_cp3 sit on
+a late branch), which the path had no room for.
+
+Two changes to flow/eco_b.tcl (commit 213a99d):
+
+- a new gate starts at the mean of its placed loads, a new flop at the mean
+  of all its placed neighbours, in twelve passes;
+- a new gate's input on a net of revision A takes the net of that net's
+  non-inverting repeater tree whose nearest pin lies closest to the gate
+  (FLW-0118), so that a long input joins revision A's chain at its end.
+
+Both runs below ran the top's revision B ECO on the same top as above (the
+top of commit db2b36f) with check_proc_b of the third release run, at six
+threads; sign-off did not run on them::
+
+    [INFO FLW-0118] 51 inputs of new gates taken from a repeater of their net
+    [INFO FLW-0091] 51 buffers added on the patch's nets for slew and timing, 7 cells of revision A resized
+
+=============================  ==============  ================  ===================
+Figure                         Mean of pins    At loads          At loads, with taps
+=============================  ==============  ================  ===================
+setup WNS before repair (est)  -249.1 ps       -175.1 ps         -12.1 ps
+setup WNS after repair (est)   -46.9 ps        +12.4 ps          +13.6 ps
+slew buffers (RSZ-0038)        47 on 13 nets   94 on 17 nets     50 on 16 nets
+cells added                    278             325               272
+setup WNS at SS, routed        -105.8 ps       -2.6 ps           +42.1 ps
+setup TNS at SS, routed        -580.9 ps       -10.2 ps          0
+hold WNS at FF, routed         -5.2 ps         -3.6 ps           -3.4 ps
+DRC markers                    0               0                 0
+=============================  ==============  ================  ===================
+
+Without the taps, each long input of the patch ran its own chain of small
+repeaters from its source (status_valid[0] through fourteen BUFx3 to the
+select, -2.6 ps), and the patch came to 325 cells against the limit of
+300. With them the patch's inputs leave revision A's chains where those
+end, by revision A's counter. The hold left (-3.4 ps) is revision A's own
+miss at u_cp3's cmd_index inputs, which the top's ECO stage now buffers
+(run record Top: partition input hold).
+
+The same script on check_proc (check_proc of the release build of commit
+db2b36f, four threads) took 6 inputs from repeaters and added 12 repair
+buffers, 101 cells in all (98 before): setup +6.0 ps at SS and hold +4.8
+ps at FF on its extracted routes, against +5.3 and +4.7 ps before.

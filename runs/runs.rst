@@ -95,6 +95,9 @@ gldpc_decoder   eco         +11.2       0            -3.3       -         0     
 gldpc_decoder   eco_b       -105.8      -581         -5.2       -         0      2,173      revision_b_eco.rst
 gldpc_decoder   eco         +14.2       0            -2.5       -         0      2,136      top_eco_second_pass.rst
 gldpc_decoder   eco         +41.7       0            -2.3       -         0      -          top_eco_second_pass.rst
+gldpc_decoder   eco_b       -2.6        -10          -3.6       -         0      -          revision_b_eco.rst
+gldpc_decoder   eco_b       +42.1       0            -3.4       -         0      -          revision_b_eco.rst
+check_proc      eco_b       +6.0        0            +4.8       -         0      -          revision_b_eco.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock
