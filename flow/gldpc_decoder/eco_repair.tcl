@@ -343,11 +343,15 @@ utl::info FLW 103 "[llength $moved_links] new links beside their partition's clo
 # of commit db2b36f, u_cp3's cmd_index[0..2] read more than 12 ps of hold
 # at FF on the route stage's wires, above the 5 ps margin pass after the
 # links changed, and -2.3 to -2.5 ps on the stage's extracted routes, with
-# over 680 ps of setup to spare. Each partition input below
-# eco_partition_hold_ps of hold at FF here, after the clock edits, gets a
-# hold buffer beside its pin, where its setup at SS keeps
+# over 680 ps of setup to spare. Flat timing reads a partition's input
+# further below the top's own timing, since the input's reference (below)
+# and the partition's model both differ: the store's scan_in[0] read +6.3
+# ps of hold at FF in the top's timing and -1.1 ps flat. Each partition
+# input below eco_partition_hold_ps of hold at FF here, after the clock
+# edits, which covers the 13 ps of the edits and the 7.3 ps of flat
+# timing, gets a hold buffer beside its pin, where its setup at SS keeps
 # eco_partition_hold_setup_ps; the two hold passes of the stage follow.
-set eco_partition_hold_ps 15.0
+set eco_partition_hold_ps 20.0
 set eco_partition_hold_setup_ps 100.0
 set partition_inputs {}
 foreach inst [$block getInsts] {
@@ -371,3 +375,40 @@ foreach entry $partition_inputs {
   lappend partition_report $text
 }
 utl::info FLW 119 "$partition_buffers partition inputs below $eco_partition_hold_ps ps of hold at FF after the clock edits get a hold buffer: $partition_report"
+
+# INPUT PORT HOLD
+# An input's delay counts from the clock's mean register arrival
+# (at_mean_arrival in the SDC), which the top alone takes over its own
+# registers and flat timing over the partitions' registers too: on the top
+# of commit db2b36f the reference lay 4.6 ps earlier at FF in flat timing
+# (206.7 ps against 211.3 ps), so that rd_valid into
+# u_input_stage.discarding_reg read +0.8 ps of hold in the top's own timing
+# and -3.8 ps flat, with ten such registers below zero flat. The reference
+# is the register nearest the mean when the SDC is read, here before the
+# clock edits above, and this stage read that path at 12 ps or more after
+# them (no buffer below 12 ps reached it), 11 ps above the routed top.
+# Each register whose worst hold path at FF starts at an input port and
+# lies below eco_port_hold_ps here (the 11 ps, the 4.6 ps of flat timing
+# and the stage's 5 ps margin, rounded up), with eco_partition_hold_setup_ps
+# of setup to spare at SS, gets a hold buffer beside its data pin.
+set eco_port_hold_ps 25.0
+set port_registers {}
+foreach pin [all_registers -data_pins] {
+  set hold [get_property $pin slack_min]
+  if {$hold eq "" || $hold eq "INF" || $hold >= $eco_port_hold_ps} continue
+  set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+  if {$path eq "" || ![[get_property $path startpoint] is_top_level_port]} continue
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || ($setup ne "INF" && $setup < $eco_partition_hold_setup_ps)} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lappend port_registers [list $iterm [format "%s %.1f ps" [get_full_name $pin] $hold]]
+}
+set port_buffers 0
+set port_report {}
+foreach entry $port_registers {
+  lassign $entry iterm text
+  insert_net_buffer [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R port_hold_${eco_names}[incr port_buffers] [pin_position $iterm]
+  lappend port_report $text
+}
+utl::info FLW 120 "$port_buffers registers below $eco_port_hold_ps ps of hold at FF from an input port get a hold buffer: $port_report"
