@@ -248,13 +248,22 @@ dict for {copy entry} $copy_pins {
     # the store's copy at -11.1 ps where the routed top gave +32.6 ps: the
     # 42.7 ps link drove the clock pin's 18.9 fF, which the driver ahead of
     # it then drove.
+    # A link that is put back keeps its name, so the stage counts it as an
+    # unchanged cell and does not legalize it: it takes its orientation
+    # back too. Put back in the default orientation on a flipped row, the
+    # store's link in the fifth release run shorted its rails to the row's
+    # (sign-off's routing, grid, LVS and IR drop failed on that one cell).
     set name [string range [$link getName] 0 end-7]
     set master [[$link getMaster] getName]
     set location [$link getLocation]
+    set orient [$link getOrient]
     remove_clock_link $link
     set after [copy_offsets $pin $partition]
     if {[offset_cost $after] >= [offset_cost $offsets] - $cts_balance_tolerance_ps} {
       insert_clock_buffer [$clock_iterm getNet] [list $clock_iterm] $master $name $location
+      set restored [$block findInst ${name}_buffer]
+      $restored setOrient $orient
+      $restored setLocation {*}$location
       break
     }
     lappend action [format "%+.1f" [expr {[lindex $after 0] - [lindex $offsets 0]}]]
