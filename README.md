@@ -11,53 +11,47 @@ times, symbol_store) in ASAP7.
 
 ![Top level after routing](doc/layout.png)
 
-The design is **not signed off**, and no release tag is made. The top is
-now placed at one thread, which repeats, and its placement times the clock
-gates as the tree leaves them (commit db2b36f,
-`runs/top_gate_placement.rst`): on that commit the top's sign-off passes
-setup, clock and port skew, routing, LVS, DRC and IR drop, and misses hold
-by 3.3 ps at three of u_cp3's inputs; flat timing misses hold by 4.5 ps
-there, and check_targets finds the store's copy +32.6 ps from the top's
-facing registers against 30 ps. The ECO stage's copy balance now times
-each link removal again, which brought the copy to +27.3 ps and hold to
--2.5 ps in the stage's own routed figures (`runs/top_eco_second_pass.rst`;
-no sign-off, flat timing or check_targets has run on that result); a
-second ECO pass did not help and is off. These misses, each after three
-attempts, are rows of `signoff/pending`. A fourth `make signoff` on commit
-db2b36f was stopped in the top's ECO stage (`runs/release_run_4.rst`); its
-partitions came out as below. Revision B's top ECO now times revision A's
-nets on their extracted wires and adds 278 cells (was 372), but misses
-setup by 105.8 ps at its new counters on that top
-(`runs/revision_b_eco.rst`). The table's figures are those of the second
-run, whose top closed on a placement that did not repeat. The second `make signoff` from a fresh
-clone, meant as release 1.0, ran on commits 4ee75c6 to dc9047e, whose
-partitions build as this commit's do (the fourth run's came out the same),
-while the top's flow has changed since (`runs/release_run_2.rst`;
-it was stopped twice in the top's ECO stage for a fix and started again in
-its clone, and the top's ECO stage ran a third time for its hold). Its
-figures are the ones below. check_proc is signed off (SIGNOFF PASS, setup
-+7.6 ps at SS, hold +4.7 ps at FF). The symbol store stays open on input
-setup (-36.7 ps at SS, 139 endpoints), input hold at SS (-4.4 ps) and its
-IR-drop share (1.11%), each after the attempts listed in `signoff/pending`.
-The top passes every check of its own (setup +3.8 ps, hold +3.8 ps in
-both modes, clock and signal slew, routing, LVS, DRC, IR drop 0.53%,
-equivalence, mutants) and is open on levels, through the store; its whole
-run still failed slack on the pending row of the hold miss that this ECO
-stage removed, and slack passed in a run of its own once the row was
-gone. check_targets finds the partition copies' port registers up to
-38.0 ps after the top's facing registers, against 30 ps. Revision B's check_proc
-ECO is signed off in that run (SIGNOFF PASS, 98 cells added, 0 moved).
-Flat timing, the scan shift of every chain and the four-state simulation
-pass on revision A, and `make handoff REVISION=A` builds its hand-off
-views.
-The top's revision B ECO is in `runs/release_run_2.rst`: its first make
-failed sign-off on equivalence (2 registers, the test-mode reset bypass,
-now fixed in the patch script), the frozen clock tree, port buffers and
-timing; its second make, with those fixes, fell back to a full route that
-stayed at 307 markers beside the output stage's gated clock roots, which
-the script now takes off their double-spacing rule (not yet run). It has
-no passing run. No release tag comes from this run.
-Without its stops the whole target takes about 4 h 15 min on this machine.
+The design is **not signed off**, and no release tag is made. The figures
+below come from the fifth `make signoff` from a fresh clone
+(`runs/release_run_5.rst`), which ran every stage from the files of commit
+97d70a1 (the clone of commit 213a99d was fast-forwarded to it before the
+top's ECO stage, the only stage whose input changed). Its verdicts:
+
+- check_proc: SIGNOFF PASS (setup +7.6 ps at SS, hold +4.7 ps at FF, both
+  modes; IR drop 0.34%).
+- symbol_store: SIGNOFF OPEN on slack (setup -7.1 ps at SS on 80
+  endpoints, TNS -0.262 ns; output setup -6.9 ps; hold -2.7 ps at SS on 62
+  inputs) and IR drop (1.13% against its 1.0% share), rows of
+  `signoff/pending` after five and four attempts.
+- gldpc_decoder: SIGNOFF FAIL. Setup +34.8 ps at SS and hold +2.9 ps at FF
+  in both modes, clocks, electrical, DRC, equivalence, mutants and the
+  rest pass; levels is open through the store; grid, routing, LVS and IR
+  drop fail on one cell, a clock link of the store's copy that the ECO
+  stage's copy balance took off and put back in the default orientation
+  on a flipped row, where its rails shorted to the row's. Commit 80de5d6
+  gives a link that is put back its orientation; the run does not include
+  it.
+- check_proc_b: SIGNOFF PASS (101 cells added, 0 moved; equivalence,
+  frozen table and goals pass).
+- gldpc_decoder_b: SIGNOFF FAIL on the same cell of revision A's top
+  (grid, routing, LVS, IR drop), levels open; setup +34.8 ps and hold
+  +2.3 ps by the ECO's figures, 266 cells added, equivalence, frozen table
+  and slack pass.
+
+The project's checks on that run: check_targets fails on u_cp0's copy,
+whose port registers arrive +31.3 ps after the top's facing registers at
+FF against 30 ps (the store's copy, which missed before, is at +21.3 ps);
+flat timing fails on the store's own paths (setup -3.3 ps at
+bank_read_word[18], hold -1.4 ps at a scan input inside the store), which
+read a few ps worse flat than in the store's run. The hold misses of the
+top's inputs that earlier runs left (u_cp3's cmd_index, rd_valid into the
+input stage) are gone: the ECO stage now buffers partition inputs and
+registers behind input ports whose hold after its clock edits lies within
+the errors that records measured (`runs/top_partition_input_hold.rst`).
+Revision B's top, which missed setup by 105.8 ps at its new counters, now
+places its new gates at their loads and takes their inputs from revision
+A's repeaters (`runs/revision_b_eco.rst`). `make handoff` builds the
+hand-off views of both revisions from the run's databases.
 The RTL is frozen as of commit da2535e, with the changes listed in the
 specification's RTL freeze section. Sign-off figures are in
 `runs/signoff.csv`.
@@ -69,17 +63,17 @@ specification's RTL freeze section. Sign-off figures are in
 | Frame, three iterations, sustained | 900 cycles | 889 | bench workload run |
 | Iteration | 300 cycles | 296 | bench workload run |
 | Landing, first read to last correction | 80 cycles | 72 | bench workload run |
-| Setup at SS, check_proc | 0 ps | +7.6 (both modes), second release run (commit 776d036) | sign-off, `runs/release_run_2.rst` |
-| Hold at FF, check_proc | 0 ps | +4.7 (both modes), second release run | sign-off |
-| Setup at SS, symbol_store | 0 ps | -36.7 (139 endpoints, TNS -0.763 ns, both modes), second release run | sign-off, `runs/release_run_2.rst` |
-| Hold, symbol_store | 0 ps | -4.4 at SS on 76 inputs (both modes), second release run | sign-off, `runs/release_run_2.rst` |
-| Setup at SS, gldpc_decoder | 0 ps | +3.8 (both modes), second release run, top's ECO stage of commit dc9047e | sign-off, `runs/release_run_2.rst` |
-| Hold at FF, gldpc_decoder | 0 ps | +3.8 (both modes), same run | sign-off, `runs/release_run_2.rst` |
-| Flat timing, functional | 0 ps | setup +3.9 SS, hold +2.1 FF (shift hold +2.1), second release run after the top's third ECO stage: FLAT TIMING PASS | `scripts/flat_timing.tcl`, `runs/release_run_2.rst` |
-| Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.11% symbol_store, 0.53% top (second release run) | sign-off |
-| Power on the workload at TT | | 23.2 mW check_proc, 133.5 mW symbol_store, 230.6 mW top with its partitions (second release run) | sign-off |
-| Routing | clean | 0 violations at every level (second release run) | sign-off |
-| DRC | no error beyond a stock block's | 0 at every level | sign-off |
+| Setup at SS, check_proc | 0 ps | +7.6 (both modes), fifth release run (commit 97d70a1) | sign-off, `runs/release_run_5.rst` |
+| Hold at FF, check_proc | 0 ps | +4.7 (both modes), fifth release run | sign-off, `runs/release_run_5.rst` |
+| Setup at SS, symbol_store | 0 ps | -7.1 (80 endpoints, TNS -0.262 ns, both modes), output setup -6.9, fifth release run | sign-off, `runs/release_run_5.rst` |
+| Hold, symbol_store | 0 ps | -2.7 at SS on 62 inputs, +1.2 at FF (both modes), fifth release run | sign-off, `runs/release_run_5.rst` |
+| Setup at SS, gldpc_decoder | 0 ps | +34.8 (both modes), fifth release run; revision B +34.8 by its ECO's figure | sign-off, `runs/release_run_5.rst` |
+| Hold at FF, gldpc_decoder | 0 ps | +2.9 (both modes), same run; revision B +2.3 by its ECO's figure | sign-off, `runs/release_run_5.rst` |
+| Flat timing, functional | 0 ps | setup -3.3 SS and hold -1.4 FF (shift hold -1.4), both inside the store, fifth release run: FLAT TIMING FAIL | `scripts/flat_timing.tcl`, `runs/release_run_5.rst` |
+| Static IR drop, per level's share | 1.0% partitions, 1.5% top | 0.34% check_proc, 1.13% symbol_store (fifth release run); top not measured there (its grid failed on one cell), 0.53% in the second release run | sign-off |
+| Power on the workload at TT | | 23.2 mW check_proc, 133.4 mW symbol_store, 230.6 mW top with its partitions (fifth release run) | sign-off |
+| Routing | clean | 0 violations at the partitions; one VDD-to-VSS short at the top's misoriented clock link (fifth release run) | sign-off |
+| DRC | no error beyond a stock block's | 0 at every level (fifth release run) | sign-off |
 | Scan shift, every chain | all shift | 12 chains, 16,012 flops at the top, 2 at each partition, on the final netlists (second release run) | `scripts/sim_scan_shift` |
 | SLVT share per level | 28% | 0% at every level | `scripts/check_targets.tcl` |
 | Utilization at the floorplan | 52% / 46% | 52.0% / 46.0% | floorplan check |
@@ -90,22 +84,19 @@ specification's RTL freeze section. Sign-off figures are in
 | Coverage, lines and branches | 90% | 99.8% / 99.8% top, 100% / 100% partitions | CI |
 | Mutants caught | 26 of 30 all, 14 of 20 control | 26 of 30, 18 of 20 | CI |
 
-Open items stand in `signoff/pending` with their figures. The main ones:
-the store's input setup and hold (its port register groups spread about
-33 ps at SS, five attempts each with its record) and its drop at the
-banks' clock delay chains (four attempts), which keep the top open on
-levels; the top's hold at u_cp3's command_index inputs (-3.3 ps at FF on
-commit db2b36f, -2.5 ps by the ECO stage's own figure with the timed link
-removal); the store's copy in check_targets (+32.6 ps on commit db2b36f,
-+27.3 ps by the ECO stage's figure since, against 30 ps); revision B's top
-(setup -105.8 ps at its new counters on the top of commit db2b36f, no
-sign-off run); the hand-off views of revision B; a `make signoff` of the
-current commit from a fresh clone; and a release tag.
+Open items, with their figures: the store's setup, hold and IR drop (rows
+of `signoff/pending`, five and four attempts, each with its record), which
+keep both tops open on levels; the top's misoriented clock link (grid,
+routing, LVS and IR drop at gldpc_decoder and gldpc_decoder_b), fixed in
+the flow at commit 80de5d6 and not yet rebuilt from a fresh clone; u_cp0's
+copy in check_targets (+31.3 ps at FF; a row of `signoff/pending` after
+four attempts); flat timing inside the store; and the release tag, which
+waits for all of these.
 
 Revision B changes two levels by ECOs on revision A's finished databases
 (specification, section Revision B). The symbol store is the same in both
 revisions, so its revision A build and sign-off run stand for revision B
-too. The ECOs' figures are in `runs/revision_b_eco.rst` and `runs/release_run_2.rst`.
+too. The ECOs' figures are in `runs/revision_b_eco.rst` and `runs/release_run_5.rst`.
 
 ## Using it
 
