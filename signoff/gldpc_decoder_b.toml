@@ -87,6 +87,8 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "check_proc"
 lef = "build/check_proc_b/views/check_proc.lef"
 gds = "build/check_proc_b/final.gds"
+# The check processor of revision B is judged by its own run, check_proc_b.
+report = "build/signoff/check_proc_b/report.json"
 lib = { slow = "build/check_proc_b/views/check_proc_SS.lib", typical = "build/check_proc_b/views/check_proc_TT.lib", fast = "build/check_proc_b/views/check_proc_FF.lib" }
 
 [[macro]]
