@@ -84,3 +84,43 @@ Revision B's ECOs: check_proc_b added 101 cells (12 repair buffers, 6
 inputs from revision A's repeaters) and moved none; the top added 266
 cells and moved none, setup +34.8 ps and hold +2.3 ps on its extracted
 routes. Equivalence with the resynthesized patched RTL passes at both.
+
+Project checks and hand-off
+---------------------------
+
+The run ended at 02:06:11 (5 h 15 min in all, with trials beside it until
+23:00 and from 00:58)::
+
+    FOURSTATE PASS: 11 control outputs known in 2090 core cycles, with 32 read-data beats and 2 control responses
+    SCAN SHIFT PASS: check_proc 2 chains, 2096 flops, longest 1050; symbol_store 2 chains, 4532 flops, longest 2266; gldpc_decoder 12 chains, 16012 flops, longest 3034
+    FLAT TIMING FAIL: func setup at SS misses by 3.3 ps; func hold at FF misses by 1.4 ps; shift hold at FF misses by 1.4 ps
+    TARGETS FAIL: u_cp0 port registers at FF are +31.3 ps from the top's (cells 123345 (+3.7% from 119000), SLVT 0.0% at every level)
+    FLOORPLAN PASS: check_proc / symbol_store / gldpc_decoder
+    revision B: SCAN SHIFT PASS (gldpc_decoder 12 chains, 16052 flops, longest 3074); FLAT TIMING FAIL, the same paths
+
+Flat timing misses only inside the store: setup at
+u_store/bank_read_word[18]_reg (-3.3 ps) and [60] (-1.7 ps), and hold at
+the scan input of u_store/u_arbiter.fix_data_pin[100]_reg (-1.4 ps),
+paths that the store's own run times a few ps better (that run already
+misses setup at its inputs). No path through the top misses: the input
+port and partition input hold misses of the earlier tops are gone.
+
+``make handoff REVISION=A`` (00:31 to 00:50) and ``make handoff
+REVISION=B`` (01:13 to 01:30) ran in the same clone, four threads each,
+and wrote GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner
+and the func and shift SDCs of every level into build/handoff/A and
+build/handoff/B. The same target ran on a trial revision B earlier in the
+session and gave the same files.
+
+After the run
+-------------
+
+- Commit 80de5d6 restores a put-back link's orientation. A trial of the
+  top's ECO stage with it, on a copy of this run's route stage at eight
+  threads, came out with the same ECO figures (setup +23.7 ps, hold +3.1
+  ps, the same copy offsets), as the stage repeats at a fixed thread count
+  and the two counts gave the same result here.
+- Revision B's top now names check_proc_b's run as its check processor's
+  report (commit 67a8b09): the run's levels check found no run of
+  check_proc on revision B's GDS, and a levels-only run on this run's
+  databases is open on the store alone.

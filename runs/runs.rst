@@ -98,6 +98,14 @@ gldpc_decoder   eco         +41.7       0            -2.3       -         0     
 gldpc_decoder   eco_b       -2.6        -10          -3.6       -         0      -          revision_b_eco.rst
 gldpc_decoder   eco_b       +42.1       0            -3.4       -         0      -          revision_b_eco.rst
 check_proc      eco_b       +6.0        0            +4.8       -         0      -          revision_b_eco.rst
+gldpc_decoder   eco         +9.8        0            +4.1       -         0      -          top_partition_input_hold.rst
+gldpc_decoder   eco         +14.9       0            +2.7       -         0      -          top_partition_input_hold.rst
+check_proc      finish      +7.6        0            +4.7       0         0      3,243      release_run_5.rst
+symbol_store    finish      -7.1        -262         +1.2       0         0      3,368      release_run_5.rst
+gldpc_decoder   eco         +23.7       0            +3.1       -         0      -          release_run_5.rst
+gldpc_decoder   finish      +34.8       0            +2.9       0         0      2,150      release_run_5.rst
+check_proc      eco_b       +6.0        0            +4.8       -         0      -          release_run_5.rst
+gldpc_decoder   eco_b       +34.8       0            +2.3       -         0      2,185      release_run_5.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock

@@ -17,64 +17,64 @@ check_proc,wire_length_um,101999
 check_proc_b,bench_frame_cycles,889
 check_proc_b,bench_iteration_cycles,296
 check_proc_b,bench_landing_cycles,72
-check_proc_b,cell_area_um2,3244.08
+check_proc_b,cell_area_um2,3244.25
 check_proc_b,core_area_um2,6737.13
 check_proc_b,die_area_um2,7446.3
-check_proc_b,eco_cells,98
+check_proc_b,eco_cells,101
 check_proc_b,excepted_endpoints,0
 check_proc_b,exceptions,2
-check_proc_b,hold_slack_ns,0.004712
+check_proc_b,hold_slack_ns,0.004767
 check_proc_b,period_ns,0.909
-check_proc_b,power_mw,23.2454
-check_proc_b,setup_slack_ns,0.007914
+check_proc_b,power_mw,23.2479
+check_proc_b,setup_slack_ns,0.008223
 check_proc_b,synth_cells,21369
 check_proc_b,timed_endpoints,8778
-check_proc_b,wire_length_um,102878
+check_proc_b,wire_length_um,103434
 gldpc_decoder,bench_frame_cycles,889
 gldpc_decoder,bench_iteration_cycles,296
 gldpc_decoder,bench_landing_cycles,72
-gldpc_decoder,cell_area_um2,2126.42
+gldpc_decoder,cell_area_um2,2149.68
 gldpc_decoder,core_area_um2,101945
 gldpc_decoder,die_area_um2,104845
 gldpc_decoder,excepted_endpoints,868
 gldpc_decoder,exceptions,12
-gldpc_decoder,hold_slack_ns,0.003763
+gldpc_decoder,hold_slack_ns,0.002897
 gldpc_decoder,max_delays_ns,12.727
 gldpc_decoder,period_ns,0.909
-gldpc_decoder,power_mw,230.582
-gldpc_decoder,setup_slack_ns,0.003776
+gldpc_decoder,power_mw,230.584
+gldpc_decoder,setup_slack_ns,0.034787
 gldpc_decoder,synth_cells,6961
 gldpc_decoder,timed_endpoints,14264
-gldpc_decoder,wire_length_um,184693
+gldpc_decoder,wire_length_um,186812
 gldpc_decoder_b,bench_frame_cycles,889
 gldpc_decoder_b,bench_iteration_cycles,296
 gldpc_decoder_b,bench_landing_cycles,72
-gldpc_decoder_b,cell_area_um2,2139.51
+gldpc_decoder_b,cell_area_um2,2185.12
 gldpc_decoder_b,core_area_um2,101945
 gldpc_decoder_b,die_area_um2,104845
-gldpc_decoder_b,eco_cells,284
-gldpc_decoder_b,excepted_endpoints,880
+gldpc_decoder_b,eco_cells,294
+gldpc_decoder_b,excepted_endpoints,884
 gldpc_decoder_b,exceptions,12
-gldpc_decoder_b,hold_slack_ns,-0.020163
+gldpc_decoder_b,hold_slack_ns,0.002257
 gldpc_decoder_b,max_delays_ns,12.727
 gldpc_decoder_b,period_ns,0.909
-gldpc_decoder_b,power_mw,137.676
-gldpc_decoder_b,setup_slack_ns,-0.046442
+gldpc_decoder_b,power_mw,137.679
+gldpc_decoder_b,setup_slack_ns,0.034824
 gldpc_decoder_b,synth_cells,7124
-gldpc_decoder_b,timed_endpoints,14423
-gldpc_decoder_b,wire_length_um,187717
+gldpc_decoder_b,timed_endpoints,14424
+gldpc_decoder_b,wire_length_um,190126
 symbol_store,bench_frame_cycles,889
 symbol_store,bench_iteration_cycles,296
 symbol_store,bench_landing_cycles,72
-symbol_store,cell_area_um2,3440.15
+symbol_store,cell_area_um2,3368.2
 symbol_store,core_area_um2,15062.8
 symbol_store,die_area_um2,16226.1
 symbol_store,excepted_endpoints,0
 symbol_store,exceptions,2
-symbol_store,hold_slack_ns,-0.004393
+symbol_store,hold_slack_ns,-0.002674
 symbol_store,period_ns,0.909
-symbol_store,power_mw,133.51
-symbol_store,setup_slack_ns,-0.036673
+symbol_store,power_mw,133.444
+symbol_store,setup_slack_ns,-0.00709
 symbol_store,synth_cells,14872
 symbol_store,timed_endpoints,23114
-symbol_store,wire_length_um,268972
+symbol_store,wire_length_um,267356

@@ -38,20 +38,25 @@ top's ECO stage, the only stage whose input changed). Its verdicts:
   +2.3 ps by the ECO's figures, 266 cells added, equivalence, frozen table
   and slack pass.
 
-The project's checks on that run: check_targets fails on u_cp0's copy,
+The project's checks on that run: the four-state simulation, the scan
+shift of every chain of both revisions and the floorplan checks pass;
+check_targets fails on u_cp0's copy,
 whose port registers arrive +31.3 ps after the top's facing registers at
 FF against 30 ps (the store's copy, which missed before, is at +21.3 ps);
-flat timing fails on the store's own paths (setup -3.3 ps at
-bank_read_word[18], hold -1.4 ps at a scan input inside the store), which
-read a few ps worse flat than in the store's run. The hold misses of the
+flat timing fails on the store's own paths in both revisions (setup -3.3 ps
+at bank_read_word[18], hold -1.4 ps at a scan input inside the store),
+which read a few ps worse flat than in the store's run. The run took
+5 h 15 min beside trials. The hold misses of the
 top's inputs that earlier runs left (u_cp3's cmd_index, rd_valid into the
 input stage) are gone: the ECO stage now buffers partition inputs and
 registers behind input ports whose hold after its clock edits lies within
 the errors that records measured (`runs/top_partition_input_hold.rst`).
 Revision B's top, which missed setup by 105.8 ps at its new counters, now
 places its new gates at their loads and takes their inputs from revision
-A's repeaters (`runs/revision_b_eco.rst`). `make handoff` builds the
-hand-off views of both revisions from the run's databases.
+A's repeaters (`runs/revision_b_eco.rst`). `make handoff REVISION=A` and `REVISION=B` built the hand-off
+views of both revisions from the run's databases. After the run, revision
+B's top names check_proc_b's run as its check processor's report (commit
+67a8b09), so that its levels check is open on the store alone.
 The RTL is frozen as of commit da2535e, with the changes listed in the
 specification's RTL freeze section. Sign-off figures are in
 `runs/signoff.csv`.
@@ -74,12 +79,12 @@ specification's RTL freeze section. Sign-off figures are in
 | Power on the workload at TT | | 23.2 mW check_proc, 133.4 mW symbol_store, 230.6 mW top with its partitions (fifth release run) | sign-off |
 | Routing | clean | 0 violations at the partitions; one VDD-to-VSS short at the top's misoriented clock link (fifth release run) | sign-off |
 | DRC | no error beyond a stock block's | 0 at every level (fifth release run) | sign-off |
-| Scan shift, every chain | all shift | 12 chains, 16,012 flops at the top, 2 at each partition, on the final netlists (second release run) | `scripts/sim_scan_shift` |
+| Scan shift, every chain | all shift | 12 chains, 16,012 flops at the top (16,052 in revision B), 2 at each partition, on the final netlists (fifth release run) | `scripts/sim_scan_shift` |
 | SLVT share per level | 28% | 0% at every level | `scripts/check_targets.tcl` |
 | Utilization at the floorplan | 52% / 46% | 52.0% / 46.0% | floorplan check |
 | Channels between partitions | 12 um | 11.88 um | floorplan check |
 | Layers | M6 / M7 | M6 partitions, nothing above M7 at the top | sign-off, targets check |
-| Cells, all levels | about 119,000 | 124,073 placed (second release run) | sign-off's placed cells |
+| Cells, all levels | about 119,000 | 123,345 placed (fifth release run) | `scripts/check_targets.tcl` |
 | Die outline | L in a 2:1 box | 457.92 x 228.96 um, notch NE quarter, 78,634 um2 | `doc/plan.rst` |
 | Coverage, lines and branches | 90% | 99.8% / 99.8% top, 100% / 100% partitions | CI |
 | Mutants caught | 26 of 30 all, 14 of 20 control | 26 of 30, 18 of 20 | CI |
