@@ -119,7 +119,16 @@ After the run
   top's ECO stage with it, on a copy of this run's route stage at eight
   threads, came out with the same ECO figures (setup +23.7 ps, hold +3.1
   ps, the same copy offsets), as the stage repeats at a fixed thread count
-  and the two counts gave the same result here.
+  and the two counts gave the same result here. The finish and views
+  stages and sign-off of the top (four jobs, in the trial's own folder,
+  02:07 to 02:51) then passed grid, routing, LVS (7 of 7 each) and IR drop
+  (0.66% on VDD, 0.63% on VSS against the top's 1.5% share), with setup
+  +34.8 ps and hold +2.9 ps in both modes, DRC, equivalence, mutants and
+  every other check; levels was open (the trial folder holds no
+  partition run) and record failed on figures that the folder cannot give
+  (power 4.2 mW without the partitions' runs, and the older recorded
+  setup figure). Flat timing and check_targets gave the same figures as
+  the run.
 - Revision B's top now names check_proc_b's run as its check processor's
   report (commit 67a8b09): the run's levels check found no run of
   check_proc on revision B's GDS, and a levels-only run on this run's

@@ -30,7 +30,11 @@ top's ECO stage, the only stage whose input changed). Its verdicts:
   stage's copy balance took off and put back in the default orientation
   on a flipped row, where its rails shorted to the row's. Commit 80de5d6
   gives a link that is put back its orientation; the run does not include
-  it.
+  it. A trial of the top's ECO stage with it on a copy of the run's route
+  stage gave the same ECO figures, and its sign-off passed grid, routing,
+  LVS and IR drop (0.66%) with every other check but levels (and the
+  record figures that a trial folder cannot give); no fresh-clone run
+  has included it.
 - check_proc_b: SIGNOFF PASS (101 cells added, 0 moved; equivalence,
   frozen table and goals pass).
 - gldpc_decoder_b: SIGNOFF FAIL on the same cell of revision A's top
