@@ -21,9 +21,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register file has a typical view only, so it takes twice the derate.
+# The register file has a typical view only, read at every corner, so it
+# takes twice the derate, on its timing checks as well as its arcs. The
+# timer applies a check's late factor to setup checks and its early factor
+# to hold checks, so both factors are 1.10: the 50 ps setup and hold times
+# are timed as 55 ps.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # TEST PINS
 # Functional mode: no scan shift, and the reset synchronizers are in use.

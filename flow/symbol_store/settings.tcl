@@ -74,9 +74,7 @@ set route_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15}
 # the route stage's detailed route serves its extraction alone, and two
 # passes put every wire within a track or so of its place.
 set route_iterations 2
-# The store's port inputs take hold buffers out of their 100 ps inside
-# the budget at global route too, which leaves them near -145 ps.
-set route_setup_limit_ps -160
+set route_setup_limit_ps -120
 # Hold of the port inputs is repaired in the ECO stage on extracted
 # routes, not at global route (see the route stage).
 set route_hold_repair_inputs 0
