@@ -30,8 +30,9 @@ Resets
   decoder and the output packet in progress, and the sender must start again
   with beat 0 of a new frame.
 - The AXI4-Lite master is in the control reset domain. During a core reset
-  alone the control port stops accepting accesses, and an access caught by it
-  completes with SLVERR.
+  alone the control port stops accepting accesses. An access to a core-domain
+  register caught by it completes with SLVERR, and other accesses complete
+  normally.
 
 Pins
 ----
@@ -140,11 +141,14 @@ Revision A and revision B
 
 Both revisions ship, with the same pins, pin places, outline, supply pins,
 clock tree and port budgets; the stand-alone SDCs of the two differ only in
-the measured arrivals that they write out. What differs:
+the measured arrivals that they write out. The table lists what differs,
+and the ID register, which does not:
 
 ==========================  ==================================  ==============================================
 Item                        Revision A                          Revision B
 ==========================  ==================================  ==============================================
+ID register                 0x47440100                          0x47440100 as in revision A, so firmware tells
+                                                                the revisions apart by the chip's stepping
 STATUS[23:16] of each       reserved, reads 0                   CORRECTED: symbols written to the banks in the
 frame status entry                                              frame, saturating at 255, kept with its entry
                                                                 in the frame status queue

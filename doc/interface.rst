@@ -43,7 +43,7 @@ s_axil_rresp[1:0]      out    ctrl_clk  OKAY (0) or SLVERR (2)
 s_axil_rvalid          out    ctrl_clk
 s_axil_rready          in     ctrl_clk
 scan_en                in               scan shift enable, 0 in functional mode
-test_mode              in               test mode, 0 in functional mode
+test_mode              in               bypasses the reset synchronizers, and changes nothing else while scan_en is 0
 scan_in[11:0]          in               scan chain inputs
 scan_out[11:0]         out              scan chain outputs
 =====================  =====  ========  ===================================================
@@ -58,9 +58,10 @@ while the core is in reset and while the symbol store cannot take a beat.
 The input stage counts beats from reset. rd_last is checked against the count:
 
 - rd_last on beat n < 288 of a frame ends the frame there. The input stage
-  fills the frame out to 288 beats with symbols of value 0 and reliability 0,
-  holding rd_ready low meanwhile. The frame is decoded as any other and
-  reported failed, with STATUS.CUT set.
+  fills the frame out to 288 beats, one beat a cycle while the symbol store
+  takes them, with symbols of value 0 and reliability 0, holding rd_ready low
+  meanwhile. The frame is decoded as any other and reported failed, with
+  STATUS.CUT set.
 - A 288th beat without rd_last also ends the frame, which is reported failed
   with STATUS.CUT set. The beats that follow, up to and including the next
   beat with rd_last, are accepted and discarded.
@@ -75,8 +76,8 @@ fall once raised until the beat is taken, except by a core reset.
 Each row's beats (section Systematic layout of the specification) leave
 without gaps: from a row's first beat to its last, every cycle in which
 tready is high takes a beat, so gaps fall only between rows. While tvalid is
-low, tdata, tlast and tuser keep the values of the last beat taken (after a
-reset, tlast and tuser are 0).
+low, tdata, tlast and tuser keep the values of the last beat offered. A core
+reset clears tlast and tuser, and tdata is undefined until the first beat.
 
 A core reset drops tvalid at once and abandons the frame in progress without
 tlast; the receiver is in the same reset domain. After reset, output starts
@@ -89,11 +90,12 @@ Addresses are byte addresses on the control port. Every register is one
 32-bit word, and address bits [1:0] are ignored on both channels, so an access
 goes to the word that holds its address (a read of 0x005 returns CTRL). A read
 of a word not in the table returns 0, and a write to it is ignored; both
-answer OKAY. Bits not in the table read 0 and ignore writes. Byte strobes
-apply to CTRL, whose fields take wstrb[0], and to QUEUE, whose OVERFLOW takes
-wstrb[1]. The other registers ignore wstrb, so wstrb[3:2] have no effect. Write
-data bits [3:2] and [31:9] lie outside every writable field and are ignored,
-and a write to PERF clears it whatever its data.
+answer OKAY. A write to a read-only register is ignored and answers OKAY.
+Bits not in the table read 0 and ignore writes. Byte strobes apply to CTRL,
+whose fields take wstrb[0], and to QUEUE, whose OVERFLOW takes wstrb[1]. The
+other registers ignore wstrb, so wstrb[3:2] have no effect. Write data bits
+[3:2] and [31:9] lie outside every writable field and are ignored, and a write
+to PERF clears it whatever its data.
 
 ========  ============  ======  ======================================================
 Address   Name          Access  Contents
@@ -106,7 +108,7 @@ Address   Name          Access  Contents
 0x014     FAILS         RO      failed frames since reset (wraps)
 0x018     CORRECTIONS   RO      symbols corrected since reset (saturates at 2^32 - 1)
 0x01C     PERF          RO/W    [7:0] longest landing, [24:16] longest iteration, in core cycles; any write clears both
-0x020     FRAME_CYCLES  RO      [15:0] decode cycles of the last frame, first read to last landing
+0x020     FRAME_CYCLES  RO      [15:0] decode cycles of the last frame, 148 for each half-iteration decoded
 ========  ============  ======  ======================================================
 
 ID, CTRL and QUEUE.OVERFLOW's clear path live in the control domain. The other
@@ -145,7 +147,8 @@ Frame status queue
   queue returns 0 and changes nothing.
 - The queue holds four entries. A push into a full queue never stalls decoding:
   it overwrites the oldest entry and sets QUEUE.OVERFLOW, which stays set until
-  firmware writes 1 to it. SEQUENCE tells which frames were lost.
+  firmware writes 1 to it or the core is reset. SEQUENCE tells which frames
+  were lost.
 - A push and a pop in the same core cycle are both performed: the pop takes the
   oldest entry, then the new one is added, and OVERFLOW is not set.
 
@@ -158,12 +161,13 @@ by the miscorrection guard has failed, so it adds nothing here, and FAILED,
 FAILING and FAILS treat it as any failed component (GLDPC decoder
 specification, section Revision B). PERF holds the largest landing time
 and iteration time since reset or since the last write to PERF. A landing time
-is counted from a component's first read to the cycle its last correction is
-written; components without corrections do not count. An iteration is a row
-half-iteration and the column half-iteration after it, counted from the row
-half's first read to the end of the column half (the cycle after processor 3's
-last component has landed, when the next half-iteration could read). A frame
-that stops after a row half-iteration does not count that last half.
+is counted from a component's first read to the cycle after its last
+correction is written; components without corrections do not count. An
+iteration is a row half-iteration and the column half-iteration after it,
+counted from the row half's first read to the end of the column half (the
+cycle after processor 3's last component has landed, when the next
+half-iteration could read). A frame that stops after a row half-iteration
+does not count that last half.
 FRAME_CYCLES counts from the frame's first read to the end of its last
 half-iteration, in the same sense.
 
@@ -176,6 +180,9 @@ the ``s_axil_`` readies with ctrl_rst_n, without waiting for a clock edge.
 Release is synchronized in each pin's own domain. The control port also
 takes no access while the core is in reset, as the control domain sees it
 through a synchronizer, and it holds every access until both domains are out.
+
+A core reset alone empties the frame status queue and clears OVERFLOW,
+FRAMES, FAILS, CORRECTIONS, PERF and FRAME_CYCLES. CTRL keeps its value.
 
 A transfer that is offered from the moment a pin rises is taken on the edge
 of its port's clock given below. Edge 1 is the first rising edge of that
@@ -199,15 +206,17 @@ Requests that meet
 - A write and a read presented in the same control cycle: the write is
   performed first, then the read.
 - A write to CTRL takes effect for the next frame whose decoding starts two or
-  more core cycles after the write's response. A frame decodes with the copy
-  of CTRL taken when it started.
+  more core cycles after the write's response. A frame that starts earlier,
+  but after the write's handshake, may take either value. A frame decodes with
+  the copy of CTRL taken when it started.
 - A correction and a load on one bank in one cycle: the correction is written
   first and the load waits. The load never overtakes a correction to the same
   word, and they never share a slot half.
 - A status pop while the core is in reset: the read answers SLVERR with data 0
   and pops nothing.
 - An access to a core-domain register while the core enters reset: SLVERR,
-  data 0, no effect. Accesses to ID and CTRL complete normally.
+  data 0, no effect. Accesses to ID, CTRL and words not in the table complete
+  normally.
 - A push into a full queue and a write of 1 to OVERFLOW in the same core
   cycle: OVERFLOW stays set. Since a write reaches the core a few cycles after
   its handshake, firmware sees the order of a push and a clear that come
@@ -222,4 +231,5 @@ Requests that meet
   The sender must restart with a new frame after reset, since the input stage
   counts beats from 0.
 - A control reset during an access: the access is abandoned without response;
-  the master is in the same reset domain.
+  the master is in the same reset domain. A QUEUE or PERF write cut off after
+  its handshake still takes effect.

@@ -257,9 +257,10 @@ Frame n is loaded into slot n mod 2, decoded there, and drained from it.
   to drn_ready at the store's input register is under 10 cycles.
 - Loading row r of a slot waits until row r of the frame that the slot held has
   been drained.
-- A frame cut short by rd_last is filled out to 288 beats by the input stage
-  with symbols of value 0 and reliability 0. Every row of the slot is then
-  loaded, and so waits for its drain, before sched_loaded rises.
+- A frame cut short by rd_last is filled out to 288 beats by the input stage,
+  one beat a cycle while the symbol store takes them, with symbols of value 0
+  and reliability 0. Every row of the slot is then loaded, and so waits for
+  its drain, before sched_loaded rises.
 - The output stage holds two rows. The drain starts a row only while
   drn_ready is high, which means a row buffer is free.
 - Beats leave the row buffers through a register slice, a port register with
@@ -428,8 +429,9 @@ them.
   asserted ctrl_rst_n. They are low while the synchronized core in-reset level
   is high. An access to a core-domain register that waits on the core when it
   enters reset, or that was accepted before the control domain saw the core
-  reset, completes with SLVERR and has no effect. Accesses to ID and CTRL in
-  that window complete normally.
+  reset, completes with SLVERR and has no effect. Accesses to ID, CTRL and
+  words not in the register table (GLDPC decoder interface, section
+  Registers) complete normally in that window.
 
 The scheduler takes a copy of CTRL when a frame's first half-iteration
 starts, and the frame decodes with that copy throughout (cfg_ at the
@@ -437,7 +439,8 @@ processors and EARLY at the scheduler). A write to CTRL, or a reset of the
 control domain, therefore affects only frames that start later.
 
 A reset of the core domain alone ends every frame in the decoder, empties the
-frame status queue and clears the counters. The control domain keeps CTRL.
+frame status queue and clears QUEUE.OVERFLOW and the counters. The control
+domain keeps CTRL.
 A reset of the control domain alone returns CTRL to its reset value and
 answers nothing until released. Frames keep decoding, and frames that start
 after it use the reset values of CTRL.
