@@ -206,7 +206,10 @@ project_checks = scripts/sim_fourstate scripts/sim_scan_shift \
   "scripts/sim_scan_shift --netlist check_proc=build/check_proc_b/final.v \
     --netlist gldpc_decoder=build/gldpc_decoder_b/final.v --out build/ownchecks/scan_b" \
   "FLAT_BUILD_check_proc=build/check_proc_b FLAT_BUILD_gldpc_decoder=build/gldpc_decoder_b \
-    OUT_DIR=build/ownchecks/flat_timing_b openroad -exit -no_splash scripts/flat_timing.tcl"
+    OUT_DIR=build/ownchecks/flat_timing_b openroad -exit -no_splash scripts/flat_timing.tcl" \
+  "openroad -exit -no_splash scripts/register_file_slack.tcl" \
+  "RF_LEVELS=check_proc RF_BUILD_check_proc=build/check_proc_b \
+    OUT_DIR=build/ownchecks/register_file_slack_b openroad -exit -no_splash scripts/register_file_slack.tcl"
 
 # Every level is built and written out, each is signed off and every project
 # check runs; only then does a failure among them fail the target. The

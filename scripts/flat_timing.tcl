@@ -103,6 +103,10 @@ if {[info exists ::env(FLAT_MODE)]} {
 
   # SLACK
   set boundary [get_pins -quiet [lmap copy [dict keys $copies] {string cat $copy/*}]]
+  set register_files [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
+  if {[llength $register_files] != 24} {
+    fail "the design holds [llength $register_files] register files, not 24"
+  }
   set result [dict create]
   foreach {check corner side} {setup SS max hold FF min} {
     set wns [expr {[sta::worst_slack_scene $corner $side] * 1e12}]
@@ -115,6 +119,16 @@ if {[info exists ::env(FLAT_MODE)]} {
       }
     }
     dict set result $check [list $wns $tns $crossing_slack]
+
+    # Paths that start or end at a register file are timed on its typical
+    # view, so their slack is reported on its own as an estimate.
+    foreach direction {from to} {
+      set paths [find_timing_paths -path_delay $side -scenes $corner -$direction $register_files -group_path_count 1]
+      if {![llength $paths]} {
+        fail "no $check path $direction a register file at $corner"
+      }
+      dict set result register_file $direction $check [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+    }
 
     set report $out_dir/${mode}_${check}_$corner.rpt
     report_checks -path_delay $side -scenes $corner -group_path_count $path_count -format end > $report
@@ -278,6 +292,8 @@ dict for {mode channels} $sessions {
     puts [format "%-6s %-5s at %s  WNS %8.1f ps  TNS %10.1f ps  worst across a partition boundary %s ps" \
       $mode $check $corner $wns $tns $crossing_text]
     lappend figures [format "%s %s %.1f" $mode $check $wns]
+    puts [format "%-6s %-5s at %s  from a register file %.1f ps, to a register file %.1f ps (estimates)" \
+      $mode $check $corner [dict get $result register_file from $check] [dict get $result register_file to $check]]
     if {$wns < 0} {
       lappend failures [format "%s %s at %s misses by %.1f ps" $mode $check $corner [expr {-$wns}]]
     }
