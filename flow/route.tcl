@@ -55,7 +55,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_timing.rpt
 
+# Hold buffers may cost setup beyond the limit for detailed routing below.
+# The store's register-file write inputs took them against the 55 ps hold
+# check, and one long write path fell to -124 ps, so setup is repaired once
+# more in that case.
 estimate_parasitics -global_routing
+if {[sta::worst_slack_scene SS max] * 1e12 < $route_setup_limit_ps} {
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 85
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_setup.rpt
+  estimate_parasitics -global_routing
+}
 set repaired_timing [timing_summary]
 write_report $out_dir/reports/global_route.txt [concat \
   [list "global route"] $overflow_lines $global_route_timing \
