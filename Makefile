@@ -214,10 +214,11 @@ project_checks = scripts/sim_fourstate scripts/sim_scan_shift \
 # Every level is built and written out, each is signed off and every project
 # check runs; only then does a failure among them fail the target. The
 # partitions are built side by side; their sign-off runs go beside the top's
-# build, and the top's beside revision B's ECOs. Each step's start and end
-# go into build/signoff.times. Make runs a line that names $(MAKE) even
-# under -n, and here the sign-off runs share such lines: do not dry-run
-# this target.
+# build, and the top's beside revision B's ECOs. Revision B's top reads
+# check_proc_b's report, so check_proc_b is signed off first. Each step's
+# start and end go into build/signoff.times. Make runs a line that names
+# $(MAKE) even under -n, and here the sign-off runs share such lines: do
+# not dry-run this target.
 SIGNOFF_JOBS ?= 2
 signoff_mark = echo "$$(date -u +%FT%TZ) $(1)" >> build/signoff.times
 signoff_config = { $(call signoff_mark,start signoff/$(1)); \
@@ -241,7 +242,8 @@ signoff:
 	  $(MAKE) gldpc_decoder_b > build/revision_b.make.log 2>&1 || echo "revision B" >> build/signoff.failed; \
 	  $(call signoff_mark,end revision B); tail -5 build/revision_b.make.log ) & \
 	$(call signoff_config,gldpc_decoder,4); wait
-	@for config in check_proc_b gldpc_decoder_b; do ( $(call signoff_config,$$config,4) ) & done; wait
+	@$(call signoff_config,check_proc_b,8)
+	@$(call signoff_config,gldpc_decoder_b,8)
 	@for check in $(project_checks); do \
 	  $(call signoff_mark,start $$check); \
 	  eval "$$check" > build/check.log 2>&1 || echo "$$check" >> build/signoff.failed; \
