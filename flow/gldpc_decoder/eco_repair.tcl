@@ -358,10 +358,16 @@ utl::info FLW 103 "[llength $moved_links] new links beside their partition's clo
 # ps of hold at FF in the top's timing and -1.1 ps flat. Each partition
 # input below eco_partition_hold_ps of hold at FF here, after the clock
 # edits, which covers the 13 ps of the edits and the 7.3 ps of flat
-# timing, gets a hold buffer beside its pin, where its setup at SS keeps
+# timing, gets hold buffers beside its pin, where its setup at SS keeps
 # eco_partition_hold_setup_ps; the two hold passes of the stage follow.
+# One BUFx2 adds about 13 ps at FF and 28 ps at SS, so an input that lies
+# further below the limit takes a chain long enough to reach it: the
+# store's drn_ready read -10.8 ps here with one buffer and -5.3 ps on the
+# stage's extracted routes (run of commit 57e53ec).
 set eco_partition_hold_ps 20.0
 set eco_partition_hold_setup_ps 100.0
+set eco_partition_buffer_hold_ps 13.0
+set eco_partition_buffer_setup_ps 28.0
 set partition_inputs {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -373,17 +379,23 @@ foreach inst [$block getInsts] {
     set setup [get_property $pin slack_max]
     if {$hold eq "" || $hold eq "INF" || $hold >= $eco_partition_hold_ps} continue
     if {$setup eq "" || ($setup ne "INF" && $setup < $eco_partition_hold_setup_ps)} continue
-    lappend partition_inputs [list $iterm [format "%s %.1f ps" [get_full_name $pin] $hold]]
+    set count [expr {int(ceil(($eco_partition_hold_ps - $hold) / $eco_partition_buffer_hold_ps))}]
+    if {$setup ne "INF"} {
+      set count [expr {min($count, int(($setup - $eco_partition_hold_setup_ps) / $eco_partition_buffer_setup_ps) + 1)}]
+    }
+    lappend partition_inputs [list $iterm [expr {max(1, $count)}] [format "%s %.1f ps" [get_full_name $pin] $hold]]
   }
 }
 set partition_buffers 0
 set partition_report {}
 foreach entry $partition_inputs {
-  lassign $entry iterm text
-  insert_net_buffer [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R partition_hold_${eco_names}[incr partition_buffers] [pin_position $iterm]
-  lappend partition_report $text
+  lassign $entry iterm count text
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_net_buffer [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R partition_hold_${eco_names}[incr partition_buffers] [pin_position $iterm]
+  }
+  lappend partition_report "$text x$count"
 }
-utl::info FLW 119 "$partition_buffers partition inputs below $eco_partition_hold_ps ps of hold at FF after the clock edits get a hold buffer: $partition_report"
+utl::info FLW 119 "[llength $partition_inputs] partition inputs below $eco_partition_hold_ps ps of hold at FF after the clock edits get $partition_buffers hold buffers: $partition_report"
 
 # INPUT PORT HOLD
 # An input's delay counts from the clock's mean register arrival
