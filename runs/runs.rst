@@ -106,10 +106,22 @@ gldpc_decoder   eco         +23.7       0            +3.1       -         0     
 gldpc_decoder   finish      +34.8       0            +2.9       0         0      2,150      release_run_5.rst
 check_proc      eco_b       +6.0        0            +4.8       -         0      -          release_run_5.rst
 gldpc_decoder   eco_b       +34.8       0            +2.3       -         0      2,185      release_run_5.rst
+symbol_store    route       -124.3      -1,164       -28.0      0         -      -          release_run_6.rst
+check_proc      finish      +7.7        0            +5.1       0         0      3,244      release_run_6.rst
+symbol_store    finish      -89.7       -11,430      +1.5       0         0      3,618      release_run_6.rst
+gldpc_decoder   eco         +2.0        0            -5.3       -         0      2,174      release_run_6.rst
+gldpc_decoder   finish      -6.1        -7           -5.3       0         0      2,174      release_run_6.rst
+gldpc_decoder   eco         +5.3        0            +1.2       -         0      -          release_run_6.rst
+gldpc_decoder   finish      -3.3        -5           +1.2       0         0      2,175      release_run_6.rst
+check_proc      eco_b       +7.6        0            +5.1       -         0      3,245      release_run_6.rst
+gldpc_decoder   eco_b       +5.3        0            -4.4       -         0      2,210      release_run_6.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock
 insertion delay comes from a tree built for the view alone, so they are
 estimates. Its route row gives the timing at global route. The eco_b rows are revision
 B's ECOs on revision A's final databases, the top's stopped in detailed
-routing.
+routing. In the sixth run, the store's route row is the first start's global
+route, where the stage stopped, and the second pair of gldpc_decoder eco
+and finish rows is the trial of commit 37a11fe on a copy of its route
+stage.
