@@ -31,7 +31,7 @@ place_inputs = flow/place.tcl flow/ports.tcl flow/image.py $(call openroad_files
 placed_views_inputs = flow/views.tcl $(call openroad_files,$(1)) build/$(1)/place.stamp
 cts_inputs = flow/cts.tcl flow/report.tcl flow/clock.tcl $(call openroad_files,$(1)) build/$(1)/place.stamp
 route_inputs = flow/route.tcl flow/report.tcl $(call openroad_files,$(1)) build/$(1)/cts.stamp
-eco_inputs = flow/eco.tcl flow/report.tcl flow/clock.tcl $(wildcard flow/$(1)/eco_repair.tcl) $(call openroad_files,$(1)) build/$(1)/route.stamp
+eco_inputs = flow/eco.tcl flow/report.tcl flow/clock.tcl flow/vt_swap.tcl $(wildcard flow/$(1)/eco_repair.tcl) $(call openroad_files,$(1)) build/$(1)/route.stamp
 finish_inputs = flow/finish.tcl flow/report.tcl flow/gds.py $(call openroad_files,$(1)) build/$(1)/eco.stamp
 views_inputs = flow/views.tcl $(call openroad_files,$(1)) build/$(1)/finish.stamp
 
@@ -272,12 +272,14 @@ revb_rtl:
 # reads and never writes. The patched RTL is synthesized by the synth stage's
 # script in a folder whose build/LEVEL is build/LEVEL_b, the patch is traced
 # from that netlist to revision A's final one, and the ECO writes the
-# database, netlist and SPEF; its detailed route runs in a session of its
-# own, which exits with code 3 where the incremental route stops on a pin
-# without an access point, and make then starts the full route in a new
-# session (flow/eco_b_route.tcl). GDS and the check processor's views come from
-# the finish and views stages' scripts, run unchanged in the same kind of
-# folder under build/revb/stage. The top's GDS takes check_proc_b's layout
+# placed database; its detailed route runs in a session of its own, which
+# exits with code 3 where the incremental route stops on a pin without an
+# access point, and make then starts the full route in a new session
+# (flow/eco_b_route.tcl). That session writes the routed database and the
+# threshold voltage swaps that hold needs on its extracted wires. The final
+# database, netlist and SPEF, GDS and the check processor's views come from
+# the finish, GDS and views stages' scripts, run unchanged in the same kind
+# of folder under build/revb/stage. The top's GDS takes check_proc_b's layout
 # and the symbol store's.
 # The top's ECO routes the whole top again, which takes over an hour at
 # four threads; the top's sign-off runs beside it at four jobs.
@@ -311,6 +313,8 @@ $(1)_b: revb_rtl build/$(1)/finish.stamp $(if $(filter gldpc_decoder,$(1)),check
 	@$$(call eco_b_step,$(1),export LEVEL=$(1) SDC=$(call sdc_file,$(1)) ECO_THREADS=$(ECO_B_THREADS_$(1)); \
 	  ROUTE_MODE=incremental openroad -no_init -exit -threads $(ECO_B_THREADS_$(1)) flow/eco_b_route.tcl || \
 	  { test $$$$? -eq 3 && ROUTE_MODE=full openroad -no_init -exit -threads $(ECO_B_THREADS_$(1)) flow/eco_b_route.tcl; },route)
+	@$$(call eco_b_step,$(1),cd $(call eco_b_stage,$(1)) && LEVEL=$(1) SDC=$(abspath $(call sdc_file,$(1))) \
+	  openroad -no_init -exit -threads $(ECO_B_THREADS_$(1)) flow/finish.tcl,finish)
 	@$$(call eco_b_step,$(1),cd $(call eco_b_stage,$(1)) && LEVEL=$(1) klayout -b -r flow/gds.py,gds)
 	$(if $(filter check_proc,$(1)),@for corner in SS TT FF; do \
 	  $$(call eco_b_step,$(1),cd $(call eco_b_stage,$(1)) && LEVEL=$(1) CORNER=$$$$corner VIEW_SOURCE=final \

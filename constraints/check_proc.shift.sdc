@@ -49,7 +49,13 @@ set_load 10 [all_outputs]
 # each, the inputs took two or three hold buffers that cost 55 to 100 ps of
 # their setup at SS.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk_core]
+# The flow can count the delays from one corner's own register instead
+# (port_reference, flow/load.tcl).
+if {[info commands port_reference] ne ""} {
+  set core_clock [port_reference clk_core]
+} else {
+  set core_clock [at_mean_arrival clk_core]
+}
 
 # RESET AND CONFIGURATION
 set setup_inputs [get_ports {rst_n cfg_threshold* cfg_erase}]

@@ -31,6 +31,19 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# The partitions' timing models are written without derates, so their arcs
+# take the factors above. Their setup and hold checks are mostly the
+# capturing register's clock latency inside the partition, which takes the
+# late factor at hold and the early one at setup, so each check takes that
+# factor whole. Every hold check of the models is positive and every setup
+# check negative, so both factors make the check harder. Flat timing links
+# the partitions' netlists instead and has no such cells.
+set partition_models [get_lib_cells -quiet {*/check_proc */symbol_store}]
+if {[llength $partition_models]} {
+  set_timing_derate -early -cell_check 1.05 $partition_models
+  set_timing_derate -late -cell_check 0.95 $partition_models
+}
+
 # TEST PINS
 # Scan shift: every flop takes its scan input, and the reset synchronizers
 # pass the pins straight through.
@@ -42,8 +55,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk_core]
-set control_clock [at_mean_arrival clk_ctrl]
+# The flow can count the delays from one corner's own register instead
+# (port_reference, flow/load.tcl).
+if {[info commands port_reference] ne ""} {
+  set core_clock [port_reference clk_core]
+  set control_clock [port_reference clk_ctrl]
+} else {
+  set core_clock [at_mean_arrival clk_core]
+  set control_clock [at_mean_arrival clk_ctrl]
+}
 
 # READ-DATA STREAM
 set read_inputs [get_ports {rd_data* rd_valid rd_last}]

@@ -43,7 +43,13 @@ set_load 10 [all_outputs]
 # ps of hold bought with a buffer cost about 2.7 ps of the input's 100 ps of
 # setup at SS (the store's port budget record).
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk_core]
+# The flow can count the delays from one corner's own register instead
+# (port_reference, flow/load.tcl).
+if {[info commands port_reference] ne ""} {
+  set core_clock [port_reference clk_core]
+} else {
+  set core_clock [at_mean_arrival clk_core]
+}
 
 # RESET AND SCHEDULER
 set control_inputs [get_ports {rst_n sched_start sched_slot sched_kind sched_drain}]

@@ -278,22 +278,23 @@ proc spread_location {anchor step} {
 # draws its whole switching current through the 18 nm rails, 27.9 ohm/um,
 # to the nearest M5 strap, up to 5.4 um away, and a rail that ends at a
 # bank's halo is fed from one side only. A macro's clock buffers therefore
-# stand on the nearest pair of M5 supply straps outside every macro, where
-# their rails reach the straps' vias within a cell's width. Without M5
-# straps (a level without a grid yet) the location stays.
+# stand on the nearest pair of M5 supply straps that a row spans with 0.5 um
+# to spare on either side, so that their rails cross the straps' vias.
+# Straps in a macro's halo, where no row reaches, do not count: taken as
+# any strap 1 um clear of a bank, in the 2 um halo, they left two links of
+# the seventh release run at rail ends 4 to 5 um from the strap that fed
+# them, and the store dropped 8.4 mV on VSS there (1.20%); the same two
+# links beside their feeding straps read 3.8 mV. Without M5 straps (a
+# level without a grid yet) the location stays.
 set strap_columns ""
 proc strap_x {x y} {
-  global strap_columns macro_boxes
+  global strap_columns row_boxes
   if {$strap_columns eq ""} {
     set strap_columns {}
-    set macro_boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set halo [ord::microns_to_dbu 1.0]
-        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-      }
+    set row_boxes {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     set vdd [[ord::get_db_block] findNet VDD]
     if {$vdd ne "NULL"} {
@@ -310,15 +311,16 @@ proc strap_x {x y} {
   foreach column $strap_columns {
     lassign $column cx y0 y1
     if {$y < $y0 || $y > $y1} continue
-    set inside 0
-    foreach box $macro_boxes {
-      lassign $box bx0 by0 bx1 by1
-      if {$cx >= $bx0 && $cx <= $bx1 && $y >= $by0 && $y <= $by1} {
-        set inside 1
+    set reached 0
+    set margin [ord::microns_to_dbu 0.5]
+    foreach box $row_boxes {
+      lassign $box rx0 ry0 rx1 ry1
+      if {$y >= $ry0 && $y <= $ry1 && $cx - $margin >= $rx0 && $cx + $margin <= $rx1} {
+        set reached 1
         break
       }
     }
-    if {$inside} continue
+    if {!$reached} continue
     if {$best_distance eq "" || abs($cx - $x) < $best_distance} {
       set best $cx
       set best_distance [expr {abs($cx - $x)}]

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/report.tcl
+source flow/vt_swap.tcl
 set_thread_count $::env(ECO_THREADS)
 set out_dir build/${level}_b
 set route_mode $::env(ROUTE_MODE)
@@ -121,20 +122,52 @@ set drc_file [open $out_dir/reports/eco_b_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 
-# FINAL DATABASE
+# ROUTED DATABASE
+# The database and DEF are written ahead of extraction, which drops the
+# detailed router's patches. The finish stage's script (flow/finish.tcl)
+# makes the swaps below on this database and writes the final one.
 global_connect
 check_supplies
-write_db $out_dir/final.odb
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
+write_db $out_dir/eco.odb
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
+write_spef $out_dir/eco.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/final.spef
+  read_spef -corner $corner $out_dir/eco.spef
 }
+read_constraints 0
+
+# HOLD ON THE ROUTED WIRES
+# The ECO repairs hold on placement estimates of the patch's nets. On the
+# extracted routes of the seventh release run, revision B's top missed hold
+# by 1.6 ps at FF from request_index[0] into read_data[5], through four LVT
+# gates of the patched cone, with no cell of the 300 left to spend on a
+# buffer. Cells on paths that miss hold therefore take a higher threshold
+# voltage of their own size (flow/vt_swap.tcl), which adds no cell and
+# keeps every wire; the registers keep theirs.
+if {![info exists eco_vt_margin_ps]} {
+  set eco_vt_margin_ps 4.0
+}
+set eco_vt_keep_registers 1
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+read_port_reference FF
+vt_swap_on_routes hold FF
+read_port_reference SS
+vt_swap_on_routes hold SS
+read_port_reference ""
+set swap_file [open $out_dir/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters_before [$inst getName]] ne $master} {
+    puts $swap_file [list [$inst getName] $master]
+  }
+}
+close $swap_file
 read_constraints 0
 
 # REPORT

@@ -83,6 +83,43 @@ proc read_constraints {{wire_rc 1}} {
   }
 }
 
+# Sign-off loads one corner at a time and takes the register nearest that
+# corner's mean arrival as the port delays' reference. With SS and FF
+# loaded, at_mean_arrival takes one register for both, nearest both means,
+# which the store's ECO stage of the seventh release run read 3 ps short of
+# sign-off's input setup at SS (-3.2 against -6.1 ps). OpenSTA keeps one
+# reference register for a port's delays of one clock edge, so the corners
+# cannot each have their own in one reading of the SDC. A stage that
+# decides on one corner's slack therefore names that corner in
+# port_reference_corner and reads the SDC again, which then counts the
+# port delays from the register that sign-off takes at that corner; with
+# none named, the register nearest both means stands. The registers are
+# ranked as at_mean_arrival ranks them, on the one corner's arrivals.
+proc corner_reference {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    return ""
+  }
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    lappend ranked [list [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}] \
+      [sta::get_full_name $pin] $pin]
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+proc port_reference {clock} {
+  if {[info exists ::port_reference_corner] && $::port_reference_corner ne ""} {
+    set pin [corner_reference $clock $::port_reference_corner]
+    if {$pin ne ""} {
+      return [list -clock $clock -reference_pin $pin]
+    }
+  }
+  return [at_mean_arrival $clock]
+}
+
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks

@@ -14,12 +14,20 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # The model is timed without the SDC's driving cells and input transitions,
 # which it would count into every arc, clock ports included, while the next
 # level drives the pins itself.
+# It is also timed without the derates. write_timing_model writes its setup
+# and hold checks without them in any case, and each arc as one value that
+# the next level derates again at both its early and its late factor. With
+# the derates, the store's fix_data[52] read its hold check 10 ps short of
+# the late capture clock, and u_cp1's fix_data[20] its clock to output 21.7
+# ps above the early path, so that the top held that path by +23.4 ps at FF
+# where flat timing gave -7.6 ps. The next level's SDC derates the models'
+# checks (gldpc_decoder.func.sdc).
 set sdc_file [open $::env(SDC)]
 set sdc [read $sdc_file]
 close $sdc_file
 set model_sdc $out_dir/${level}_model.sdc
 set model_file [open $model_sdc w]
-puts $model_file [regsub -all -line {^\s*(set_driving_cell|set_input_transition)\s.*$} $sdc ""]
+puts $model_file [regsub -all -line {^\s*(set_driving_cell|set_input_transition|set_timing_derate)\s.*$} $sdc ""]
 close $model_file
 
 if {$source eq "place"} {

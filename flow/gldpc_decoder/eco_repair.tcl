@@ -328,7 +328,7 @@ utl::info FLW 106 [format "copies' port registers against the facing registers (
 # top. A copy farther than eco_copy_offset_limit_ps from the facing
 # registers at either corner is a miss, which calls for a second pass where
 # the level allows one (eco_passes).
-proc eco_level_misses {} {
+proc facing_means {} {
   set late {}
   set early {}
   foreach register [dict keys $::facing] {
@@ -339,6 +339,10 @@ proc eco_level_misses {} {
   }
   set ::facing_late [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
   set ::facing_early [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+}
+
+proc eco_level_misses {} {
+  facing_means
   set misses {}
   set report {}
   dict for {copy entry} $::copy_pins {
@@ -350,6 +354,77 @@ proc eco_level_misses {} {
   }
   utl::info FLW 115 "copies' port registers on the extracted routes, SS/FF: [join $report {; }]"
   return $misses
+}
+
+# A copy still farther than eco_copy_offset_limit_ps from the facing
+# registers on the extracted routes has the links of its own clock chain
+# (cells named after the copy, from its clock pin back to the tree) take
+# another threshold voltage of their size, one link at a time, the one
+# that brings the copy nearest, as long as the worst setup and hold at
+# each corner stay at or above eco_vt_margin_ps or their value before. A
+# swap keeps every wire (THRESHOLD VOLTAGE ON THE ROUTED WIRES). In the
+# seventh release run u_cp3 read -6.7/+31.9 ps here after the stage's full
+# detailed route, with nothing left to move it, and check_targets found
+# +31.6 ps at FF against its 30 ps.
+proc eco_level_swaps {} {
+  set db [ord::get_db]
+  facing_means
+  set floors {}
+  foreach scene {SS FF} {
+    foreach side {max min} {
+      dict set floors $scene $side [expr {min($::eco_vt_margin_ps * 1e-12, [sta::worst_slack_scene $scene $side])}]
+    }
+  }
+  set report {}
+  dict for {copy entry} $::copy_pins {
+    lassign $entry pin partition
+    set offsets [copy_offsets $pin $partition]
+    if {[offset_cost $offsets] <= $::eco_copy_offset_limit_ps} continue
+    set links {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match ${copy}_* [[$driver getInst] getName]]} break
+      lappend links [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set before $offsets
+    set swaps {}
+    while {[offset_cost $offsets] > $::eco_copy_offset_limit_ps} {
+      set best_cost [offset_cost $offsets]
+      set best {}
+      foreach link $links {
+        set master [$link getMaster]
+        if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> stem vt]} continue
+        foreach next {R L SL} {
+          set candidate [$db findMaster ${stem}_ASAP7_75t_$next]
+          if {$next eq $vt || $candidate eq "NULL" || [$candidate getWidth] != [$master getWidth]} continue
+          $link swapMaster $candidate
+          set cost [offset_cost [copy_offsets $pin $partition]]
+          set kept [expr {$cost < $best_cost}]
+          dict for {scene sides} $floors {
+            dict for {side floor} $sides {
+              if {[sta::worst_slack_scene $scene $side] < $floor} {
+                set kept 0
+              }
+            }
+          }
+          if {$kept} {
+            set best_cost $cost
+            set best [list $link $candidate]
+          }
+          $link swapMaster $master
+        }
+      }
+      if {$best eq ""} break
+      lassign $best link candidate
+      lappend swaps "[$link getName] [[$link getMaster] getName] to [$candidate getName]"
+      $link swapMaster $candidate
+      set offsets [copy_offsets $pin $partition]
+    }
+    lappend report [format "%s %+.1f/%+.1f to %+.1f/%+.1f ps (%s)" $copy {*}$before {*}$offsets [join $swaps {, }]]
+  }
+  utl::info FLW 127 "copies beyond $::eco_copy_offset_limit_ps ps whose clock links take another threshold voltage: [join $report {; }]"
 }
 
 # PARTITION CLOCK PINS
