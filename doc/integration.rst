@@ -97,8 +97,16 @@ database in a folder of its own. Each timing model comes from an OpenROAD
 session with only its corner loaded, because with several corners loaded the
 fast model takes the slow clock-to-output. The models are timed from the
 functional SDC without its driving cells, since write_timing_model would
-count the clock port's driving cell into every arc. The top's models are
-timed with the partitions' models of the same hand-off.
+count the clock port's driving cell into every arc, and without its derates.
+write_timing_model writes the setup and hold checks without derates in any
+case, and it writes each arc as one value, which the next level derates
+again at its early and its late factor. A level that instantiates a model
+must therefore apply the 5% OCV derate to the model's arcs and derate its
+checks, as gldpc_decoder.func.sdc does: hold checks by 1.05 and setup
+checks by 0.95. The capturing register's clock latency inside the partition
+is most of each check, every hold check is positive and every setup check
+negative, so both factors make the check harder. The top's models are timed
+with the partitions' models of the same hand-off.
 
 Stand-alone SDC
 ~~~~~~~~~~~~~~~
