@@ -32,16 +32,17 @@ set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # The partitions' timing models are written without derates, so their arcs
-# take the factors above. Their setup and hold checks are mostly the
-# capturing register's clock latency inside the partition, which takes the
-# late factor at hold and the early one at setup, so each check takes that
-# factor whole. Every hold check of the models is positive and every setup
-# check negative, so both factors make the check harder. Flat timing links
-# the partitions' netlists instead and has no such cells.
+# take the factors above. A hold check of a model is mostly the capturing
+# register's clock latency inside the partition, which takes the late
+# factor at hold, so the check takes it whole. Every hold check of the
+# models is positive, so the factor makes it harder. The setup checks are
+# all negative and would need a late factor below 1, which sign-off refuses
+# as one that helps, so they take none and read about 5% of the partition's
+# clock latency easy. Flat timing, which links the partitions' netlists
+# instead and has no such cells, times those paths in full.
 set partition_models [get_lib_cells -quiet {*/check_proc */symbol_store}]
 if {[llength $partition_models]} {
   set_timing_derate -early -cell_check 1.05 $partition_models
-  set_timing_derate -late -cell_check 0.95 $partition_models
 }
 
 # TEST PINS

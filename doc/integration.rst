@@ -102,11 +102,12 @@ write_timing_model writes the setup and hold checks without derates in any
 case, and it writes each arc as one value, which the next level derates
 again at its early and its late factor. A level that instantiates a model
 must therefore apply the 5% OCV derate to the model's arcs and derate its
-checks, as gldpc_decoder.func.sdc does: hold checks by 1.05 and setup
-checks by 0.95. The capturing register's clock latency inside the partition
-is most of each check, every hold check is positive and every setup check
-negative, so both factors make the check harder. The top's models are timed
-with the partitions' models of the same hand-off.
+hold checks by 1.05, as gldpc_decoder.func.sdc does. The capturing
+register's clock latency inside the partition is most of each check, and
+every hold check is positive, so the factor makes the check harder. The
+setup checks, all negative, take no factor and read about 5% of that
+latency easy, which flat timing covers. The top's models are timed with the
+partitions' models of the same hand-off.
 
 Stand-alone SDC
 ~~~~~~~~~~~~~~~
