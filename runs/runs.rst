@@ -124,6 +124,13 @@ gldpc_decoder   eco         +26.8       0            +2.6       -         0     
 gldpc_decoder   finish      +27.8       0            +2.6       0         0      2,140      release_run_7.rst
 check_proc      eco_b       +8.0        0            +4.9       -         0      3,245      release_run_7.rst
 gldpc_decoder   eco_b       +26.4       0            -1.6       -         0      2,175      release_run_7.rst
+symbol_store    eco         -9.8        -263         +3.9       -         0      3,325      release_run_8.rst
+check_proc      finish      +7.5        0            +4.9       0         0      3,243      release_run_8.rst
+symbol_store    finish      -9.9        -270         +3.9       0         0      3,325      release_run_8.rst
+gldpc_decoder   eco         +33.7       0            +1.9       -         0      2,143      release_run_8.rst
+gldpc_decoder   finish      +29.3       0            +0.1       0         0      2,143      release_run_8.rst
+check_proc      eco_b       +8.0        0            +4.9       -         0      3,245      release_run_8.rst
+gldpc_decoder   eco_b       +30.6       0            +2.3       -         0      2,179      release_run_8.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock
@@ -136,4 +143,6 @@ and finish rows is the trial of commit 37a11fe on a copy of its route
 stage. The seventh run's first three rows are trials of its ECO stage on
 copies of the sixth run's route stages (T1, T2 and the top's T1, before
 the threshold voltage swaps), its finish rows are sign-off's figures, and
-the eco rows the stage's own.
+the eco rows the stage's own. The eighth run's rows are the same kinds: its
+finish rows are sign-off's figures and its eco rows the stages' own, the
+store's timed from the register nearest both corners' means.
