@@ -231,10 +231,14 @@ um, up to 235 um from their clock buffers. Those nets gave the slew misses
 (u_cp3_clock_buffer/A 411.6 ps). The copies then stood 21 to 29 ps later
 against the facing registers at FF than at SS, and the ECO stage's link
 swaps, with every link of the worst chains in SLVT, left u_cp3 at
--13.3/+47.9 ps. Which of the new models' values and the top's own tree
-moved the targets was not traced in this session: the models' insertion
-delays are now nominal, about 5% below the derated ones at SS, which
-accounts for 8 to 14 ps of the shift at most.
+-13.3/+47.9 ps. The models did not move the targets: check_proc's SS
+model gives the same insertion delay in both runs (max_clock_tree_path
+138.38 ps, which write_timing_model writes without derates either way),
+and the store's fell from 257.5 to 243.9 ps with its own tree. The top's
+register tree came out later instead, its clock gates' target from 457.0
+to 492.1 ps at SS (FLW-0058), and the copies' targets follow its mean.
+Why the top's tree came out 35 to 49 ps later was not traced in this
+session.
 
 **The store's input setup.** The group of fix_data[71] (port_clock_50,
 one BUFx4f in LVT) misses setup by 9.9 ps at SS and holds by 18.2 ps or
