@@ -31,6 +31,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Flat timing of the routed top read the register files' write inputs 0.5 ps
 # better than this block alone, where other blocks of this kit read 4 to
 # 6 ps worse. Their hold is repaired with 6 ps beyond the core's uncertainty.
+# A pin's uncertainty replaces its clock's for both checks, so the write clock
+# pins name the core's setup uncertainty as well.
+set_clock_uncertainty -setup 27 [get_pins */wclk]
 set_clock_uncertainty -hold 14 [get_pins */wclk]
 
 # DRIVE AND LOAD

@@ -19,7 +19,10 @@ Changes
 - Register-file write inputs: ``set_clock_uncertainty -hold 14`` on the
   register files' wclk pins, 6 ps above the core's 8 ps. The flat run read
   these inputs 0.5 ps better than the partition alone, and other blocks of
-  this kit read 4 to 6 ps worse, so 6 ps covers the difference seen.
+  this kit read 4 to 6 ps worse, so 6 ps covers the difference seen. A
+  pin's uncertainty replaces its clock's for setup as well, and this run's
+  SDC gave these pins none for setup; the SDC now sets
+  ``set_clock_uncertainty -setup 27`` on them too.
 - Tree root: the first build with these constraints (flow figures: setup
   -15.7 ps and hold -1.4 ps at route, +8.3 ps and +5.4 ps after the ECO
   stage) kept four M2 spacing markers on clknet_0_clk against the rails

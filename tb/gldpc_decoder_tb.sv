@@ -12,6 +12,8 @@ module gldpc_decoder_tb;
   localparam int IDLE_LIMIT = 5000;            // core cycles without a stream transfer
   localparam int ERROR_LIMIT = 20;
   localparam int NO_LIMIT = 1 << 30;
+  localparam int LANDING_LEAST = 66;           // core cycles
+  localparam int LANDING_LIMIT = 80;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -955,6 +957,24 @@ module gldpc_decoder_tb;
       fail($sformatf("%0d of %0d input beats taken", input_next, case_input_beats));
     check_totals(case_frames, case_fails, case_corrections, 1);
     check_drained();
+    check_landing();
+  endtask
+
+  // A component's corrections land within 80 cycles of its first read, and
+  // they reach the processor's pins from cycle 65 of the component at the
+  // earliest (GLDPC decoder specification, section Schedule and cycle budget),
+  // so PERF's landing field lies between 66 and 80 after a case with
+  // corrections and is 0 after one without.
+  task automatic check_landing();
+    logic [31:0] perf;
+
+    read_value(ADDRESS_PERF, perf);
+    $display("bench: PERF landing %0d after a case with %0d corrections", perf[7:0], case_corrections);
+    if (case_corrections == 0 && perf[7:0] != 0)
+      fail($sformatf("PERF landing %0d after a case without corrections", perf[7:0]));
+    if (case_corrections != 0 && (perf[7:0] < LANDING_LEAST || perf[7:0] > LANDING_LIMIT))
+      fail($sformatf("PERF landing %0d after a case with corrections; expected %0d to %0d",
+                     perf[7:0], LANDING_LEAST, LANDING_LIMIT));
   endtask
 
   // The first frame of the next case is held at its last beat until the new
