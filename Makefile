@@ -199,7 +199,8 @@ model:
 
 # The project's own checks, one a word, each run from the project's root,
 # on revision A and then on revision B's netlists where it differs.
-project_checks = scripts/sim_fourstate scripts/sim_scan_shift \
+project_checks = "python3 scripts/check_uncertainty.py constraints/*.sdc" \
+  scripts/sim_fourstate scripts/sim_scan_shift \
   "openroad -exit -no_splash scripts/flat_timing.tcl" \
   "openroad -exit -no_splash scripts/check_targets.tcl" \
   $(foreach level,$(LEVELS),"LEVEL=$(level) openroad -exit -no_splash scripts/check_floorplan.tcl") \
