@@ -131,6 +131,13 @@ gldpc_decoder   eco         +33.7       0            +1.9       -         0     
 gldpc_decoder   finish      +29.3       0            +0.1       0         0      2,143      release_run_8.rst
 check_proc      eco_b       +8.0        0            +4.9       -         0      3,245      release_run_8.rst
 gldpc_decoder   eco_b       +30.6       0            +2.3       -         0      2,179      release_run_8.rst
+symbol_store    eco         -11.0       -409         +3.4       -         0      3,330      release_run_9.rst
+check_proc      finish      +5.5        0            +2.0       0         0      3,243      release_run_9.rst
+symbol_store    finish      -7.8        -187         +3.4       0         0      3,330      release_run_9.rst
+gldpc_decoder   eco         +18.7       0            -7.6       -         0      2,154      release_run_9.rst
+gldpc_decoder   finish      +18.7       0            -7.6       0         0      2,154      release_run_9.rst
+check_proc      eco_b       +5.2        0            +2.1       -         0      3,244      release_run_9.rst
+gldpc_decoder   eco_b       +20.6       0            -5.6       -         0      2,190      release_run_9.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock

@@ -2,79 +2,79 @@ name,figure,value
 check_proc,bench_frame_cycles,889
 check_proc,bench_iteration_cycles,296
 check_proc,bench_landing_cycles,72
-check_proc,cell_area_um2,3243.45
+check_proc,cell_area_um2,3242.68
 check_proc,core_area_um2,6737.13
 check_proc,die_area_um2,7446.3
 check_proc,excepted_endpoints,0
 check_proc,exceptions,2
-check_proc,hold_slack_ns,0.004949
+check_proc,hold_slack_ns,0.002002
 check_proc,period_ns,0.909
-check_proc,power_mw,23.243
-check_proc,setup_slack_ns,0.007499
+check_proc,power_mw,23.2399
+check_proc,setup_slack_ns,0.005532
 check_proc,synth_cells,21346
 check_proc,timed_endpoints,8778
-check_proc,wire_length_um,101906
+check_proc,wire_length_um,101922
 check_proc_b,bench_frame_cycles,889
 check_proc_b,bench_iteration_cycles,296
 check_proc_b,bench_landing_cycles,72
-check_proc_b,cell_area_um2,3244.56
+check_proc_b,cell_area_um2,3243.95
 check_proc_b,core_area_um2,6737.13
 check_proc_b,die_area_um2,7446.3
-check_proc_b,eco_cells,101
+check_proc_b,eco_cells,103
 check_proc_b,excepted_endpoints,0
 check_proc_b,exceptions,2
-check_proc_b,hold_slack_ns,0.00489
+check_proc_b,hold_slack_ns,0.002054
 check_proc_b,period_ns,0.909
-check_proc_b,power_mw,23.2464
-check_proc_b,setup_slack_ns,0.007997
+check_proc_b,power_mw,23.2429
+check_proc_b,setup_slack_ns,0.005165
 check_proc_b,synth_cells,21369
 check_proc_b,timed_endpoints,8778
-check_proc_b,wire_length_um,103319
+check_proc_b,wire_length_um,103402
 gldpc_decoder,bench_frame_cycles,889
 gldpc_decoder,bench_iteration_cycles,296
 gldpc_decoder,bench_landing_cycles,72
-gldpc_decoder,cell_area_um2,2143.2
+gldpc_decoder,cell_area_um2,2154.25
 gldpc_decoder,core_area_um2,101945
 gldpc_decoder,die_area_um2,104845
 gldpc_decoder,excepted_endpoints,868
 gldpc_decoder,exceptions,12
-gldpc_decoder,hold_slack_ns,0.000136
+gldpc_decoder,hold_slack_ns,-0.007582
 gldpc_decoder,max_delays_ns,12.727
 gldpc_decoder,period_ns,0.909
-gldpc_decoder,power_mw,230.555
-gldpc_decoder,setup_slack_ns,0.029276
+gldpc_decoder,power_mw,230.621
+gldpc_decoder,setup_slack_ns,0.018695
 gldpc_decoder,synth_cells,6961
 gldpc_decoder,timed_endpoints,14264
-gldpc_decoder,wire_length_um,186775
+gldpc_decoder,wire_length_um,186609
 gldpc_decoder_b,bench_frame_cycles,889
 gldpc_decoder_b,bench_iteration_cycles,296
 gldpc_decoder_b,bench_landing_cycles,72
-gldpc_decoder_b,cell_area_um2,2178.57
+gldpc_decoder_b,cell_area_um2,2189.9
 gldpc_decoder_b,core_area_um2,101945
 gldpc_decoder_b,die_area_um2,104845
-gldpc_decoder_b,eco_cells,291
+gldpc_decoder_b,eco_cells,295
 gldpc_decoder_b,excepted_endpoints,884
 gldpc_decoder_b,exceptions,12
-gldpc_decoder_b,hold_slack_ns,-0.000104
+gldpc_decoder_b,hold_slack_ns,-0.005644
 gldpc_decoder_b,max_delays_ns,12.727
 gldpc_decoder_b,period_ns,0.909
-gldpc_decoder_b,power_mw,230.638
-gldpc_decoder_b,setup_slack_ns,0.028584
+gldpc_decoder_b,power_mw,230.7
+gldpc_decoder_b,setup_slack_ns,0.020628
 gldpc_decoder_b,synth_cells,7124
 gldpc_decoder_b,timed_endpoints,14424
-gldpc_decoder_b,wire_length_um,190038
+gldpc_decoder_b,wire_length_um,190072
 symbol_store,bench_frame_cycles,889
 symbol_store,bench_iteration_cycles,296
 symbol_store,bench_landing_cycles,72
-symbol_store,cell_area_um2,3325.11
+symbol_store,cell_area_um2,3330.38
 symbol_store,core_area_um2,15062.8
 symbol_store,die_area_um2,16226.1
 symbol_store,excepted_endpoints,0
 symbol_store,exceptions,2
-symbol_store,hold_slack_ns,0.003887
+symbol_store,hold_slack_ns,0.003428
 symbol_store,period_ns,0.909
-symbol_store,power_mw,133.382
-symbol_store,setup_slack_ns,-0.00991
+symbol_store,power_mw,133.377
+symbol_store,setup_slack_ns,-0.00782
 symbol_store,synth_cells,14872
 symbol_store,timed_endpoints,23114
-symbol_store,wire_length_um,266045
+symbol_store,wire_length_um,265586
