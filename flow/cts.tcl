@@ -401,6 +401,116 @@ if {[info exists cts_max_sink_reach_um]} {
   utl::info FLW 97 "$far_count buffers beside clock pins farther than $cts_max_sink_reach_um um from their driver: $far_report"
 }
 
+# PARTITION FEEDS
+# A partition's clock buffer stands beside its clock pin and takes its feed
+# from the nearest driver of the tree that is early enough, which can lie
+# more than 200 um off. A long wire's delay does not shrink at FF as the
+# tree's buffers do, so a copy fed over one lies later against the facing
+# registers at FF than at SS, by about as much as its feed is long, and
+# the tree's estimates of such a wire miss its routed delay by tens of ps.
+# Where cts_partition_feed_span_um is set, a partition's feed longer than
+# that gets a buffer of its own beside the feed's driver and repeaters
+# along the way to the partition's clock buffer, each segment at most that
+# long, so that its delay lies in buffers like the registers' own. The
+# feed's cells are named after the partition (NAME_feed_N_buffer) and
+# serve it alone: no register group or clock gate takes its feed from them.
+proc is_partition {name} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  return [expr {[info exists ::partitions] && [lsearch -exact $::partitions $master] >= 0}]
+}
+
+proc repeat_partition_feed {name} {
+  global cts_partition_feed_span_um cts_root_buffer
+  if {![info exists cts_partition_feed_span_um] || ![is_partition $name]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set buffer [$block findInst ${name}_clock_buffer]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  lassign [$buffer getLocation] bx by
+  set span [ord::microns_to_dbu $cts_partition_feed_span_um]
+  set distance [expr {abs($bx - $dx) + abs($by - $dy)}]
+  if {$distance <= $span} {
+    return
+  }
+  set master [[ord::get_db] findMaster $cts_root_buffer]
+  set segments [expr {int(ceil(double($distance) / $span))}]
+  set point [free_point $dx $dy [$master getWidth]]
+  set net [insert_clock_buffer $net [list $input] $cts_root_buffer ${name}_feed $point]
+  # Repeaters on the way from the driver to the clock buffer, along x first
+  # and then along y, at equal steps.
+  for {set step 1} {$step < $segments} {incr step} {
+    set reach [expr {$distance * $step / $segments}]
+    set along_x [expr {min(abs($bx - $dx), $reach)}]
+    set px [expr {$dx + ($bx >= $dx ? $along_x : -$along_x)}]
+    set rest [expr {$reach - $along_x}]
+    set py [expr {$dy + ($by >= $dy ? $rest : -$rest)}]
+    set point [free_point $px $py [$master getWidth]]
+    if {$point eq ""} continue
+    set net [insert_clock_buffer $net [list $input] $cts_root_buffer ${name}_feed_${step} $point]
+  }
+  utl::info FLW 129 [format "%s: feed of %.0f um from %s in %d segments" $name [ord::dbu_to_microns $distance] \
+    [[$driver getInst] getName] $segments]
+}
+
+# The feed's own cells come out again before a partition moves to another
+# feed.
+proc unrepeat_partition_feed {name} {
+  set block [ord::get_db_block]
+  set input [[$block findInst ${name}_clock_buffer] findITerm A]
+  while {1} {
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${name}_feed*_buffer [[$driver getInst] getName]]} {
+      return
+    }
+    remove_clock_link [$driver getInst]
+  }
+}
+
+# The net that a macro's clock buffer is fed from, above its feed's cells.
+proc feed_origin {name} {
+  set net [[[[ord::get_db_block] findInst ${name}_clock_buffer] findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${name}_feed*_buffer [[$driver getInst] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# A net driven by a partition's feed cell.
+proc feed_net {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match *_feed*_buffer [[$driver getInst] getName]]}]
+}
+
+# A net that serves one macro alone: its clock buffer's, its delay chain's
+# or its feed's.
+proc macro_net {net} {
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {[[[$iterm getInst] getMaster] isBlock] || ([$iterm isOutputSignal]
+        && ([string match *_clock_buffer $inst_name] || [string match *_clock_delay_*_buffer $inst_name]
+            || [string match *_feed*_buffer $inst_name]))} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Each driver on a tree, with its late arrival and its location, and the
 # clock of the tree's registers.
 set trees {}
@@ -490,6 +600,9 @@ dict for {name entries} $macro_clock_pins {
     [$buffer findITerm A] connect $branch
   }
 }
+foreach name [dict keys $macro_clock_pins] {
+  repeat_partition_feed $name
+}
 estimate_parasitics -placement
 if {[info exists cts_max_clock_span_um]} {
   foreach net [$block getNets] {
@@ -536,9 +649,11 @@ for {set round 0} {$round < 2} {incr round} {
     set buffer [$block findInst ${name}_clock_buffer]
     set branch [$block findNet [$root getName]_macro_branch]
     if {[get_property $sta_pin arrival_max_rise] > $arrival + $cts_balance_tolerance_ps && $branch ne "NULL"
-        && [[$buffer findITerm A] getNet] ne $branch} {
+        && [feed_origin $name] ne $branch} {
+      unrepeat_partition_feed $name
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $branch
+      repeat_partition_feed $name
       estimate_parasitics -placement
     }
   }
@@ -613,6 +728,8 @@ proc tree_register_pins {root} {
 proc tree_drivers {root} {
   set drivers {}
   foreach net [tree_nets $root] {
+    # A partition's feed serves the partition alone.
+    if {[feed_net $net]} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [[$iterm getInst] getLocation] x y
@@ -766,14 +883,7 @@ if {$cts_port_register_branches} {
     # A macro's own clock net and its delay chain serve their macro only: a
     # group fed from a bank's clock buffer took that bank's advance and its
     # scan inputs missed hold.
-    set macro_net 0
-    foreach iterm [$net getITerms] {
-      set inst_name [[$iterm getInst] getName]
-      if {[[[$iterm getInst] getMaster] isBlock] || ([$iterm isOutputSignal]
-          && ([string match *_clock_buffer $inst_name] || [string match *_clock_delay_*_buffer $inst_name]))} {
-        set macro_net 1
-      }
-    }
+    set macro_net [macro_net $net]
     if {$macro_net} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -124,27 +124,106 @@ if {[info exists eco_long_net_slew_ps]} {
 
 # SCAN INPUT HOLD
 # The full detailed route that ends the stage moves clock and data wires
-# alike. In the second release run two scan hops from the port registers
-# into the output stage's row buffers read 5.2 and 6.0 ps of hold at FF on
-# the route stage's wires, took no buffer in the 5 ps margin pass, and read
-# -2.7 and -2.2 ps in sign-off. A scan input's path needs no setup in
-# either mode, so each scan input below eco_scan_hold_ps of hold at FF on
-# the route stage's wires gets a hold buffer beside it here, ahead of the
-# stage's own hold passes (383 pins below 8 ps in that run).
+# alike, so a scan input's hold on the route stage's wires is no promise.
+# A scan input's path needs no setup in either mode, so each scan input
+# below eco_scan_hold_ps of hold at FF here gets a hold buffer beside it,
+# ahead of the stage's own hold passes.
+# A scan hop whose launching or capturing register hangs on a clock net
+# that this stage has edited (the balance of the partitions' chains and of
+# the port register groups above) is timed here with that net as a lumped
+# load, and its routed clock can lie well off that estimate: a group that
+# loses a link can launch 14 ps earlier at FF once routed than this
+# estimate gives. Such a hop is held to eco_scan_edited_hold_ps instead,
+# which covers that and the stage's 5 ps margin, with a chain of hold
+# buffers long enough to reach it, each taken as scan_buffer_hold_ps at FF
+# (one BUFx2 beside a scan input adds about 11 ps there).
 set eco_scan_hold_ps 8.0
+set eco_scan_edited_hold_ps 20.0
+set scan_buffer_hold_ps 10.0
+
+# The registers below the clock nets that the stage has changed so far.
+set edited_clock_nets {}
+dict for {name pins} [net_signatures] {
+  if {[dict exists $original_nets $name] && [dict get $original_nets $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend edited_clock_nets $net
+  }
+}
+set edited_registers {}
+set seen_nets {}
+set queue $edited_clock_nets
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen_nets [$net getName]]} continue
+  dict set seen_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      dict set edited_registers [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+# The register that launches into a scan input, through buffers and
+# inverters.
+proc scan_launcher {iterm} {
+  for {set step 0} {$step < 8} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 set scan_inputs {}
 foreach pin [all_registers -data_pins] {
   if {![string match */SI [get_full_name $pin]]} continue
-  if {[get_property $pin slack_min] >= $eco_scan_hold_ps} continue
+  set hold [get_property $pin slack_min]
+  if {$hold eq "" || $hold eq "INF" || $hold >= max($eco_scan_hold_ps, $eco_scan_edited_hold_ps)} continue
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  lappend scan_inputs $iterm
+  set edited [expr {[dict exists $edited_registers [[$iterm getInst] getName]]
+                    || [dict exists $edited_registers [scan_launcher $iterm]]}]
+  set limit [expr {$edited ? $eco_scan_edited_hold_ps : $eco_scan_hold_ps}]
+  if {$hold >= $limit} continue
+  set count [expr {$edited ? max(1, int(ceil(($limit - $hold) / $scan_buffer_hold_ps))) : 1}]
+  lappend scan_inputs [list $iterm $count $edited [format "%s %.1f ps x%d" [get_full_name $pin] $hold $count]]
 }
 set scan_buffers 0
-foreach iterm $scan_inputs {
-  insert_net_buffer [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R scan_hold_${eco_names}[incr scan_buffers] [pin_position $iterm]
+set edited_report {}
+foreach entry $scan_inputs {
+  lassign $entry iterm count edited text
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_net_buffer [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R scan_hold_${eco_names}[incr scan_buffers] [pin_position $iterm]
+  }
+  if {$edited} {
+    lappend edited_report $text
+  }
 }
-utl::info FLW 105 "$scan_buffers scan inputs below $eco_scan_hold_ps ps of hold at FF get a hold buffer"
+utl::info FLW 105 "[llength $scan_inputs] scan inputs below $eco_scan_hold_ps ps of hold at FF, or below $eco_scan_edited_hold_ps ps behind a clock net that the stage edited, get $scan_buffers hold buffers; [dict size $edited_registers] registers lie behind edited clock nets, and their hops: $edited_report"
 
 # CLOCK DRIVERS AFTER THE FULL ROUTE
 # The top's ECO stage routes every net again, its clock nets too, so a
@@ -264,12 +343,47 @@ proc offset_cost {offsets} {
   return [expr {max(abs([lindex $offsets 0]), abs([lindex $offsets 1]))}]
 }
 
+# A copy whose chain the stage has edited is timed with the edited nets as
+# lumped loads, and once routed it lies later than that, by 5 to 19 ps at
+# SS and FF: its offsets here count eco_copy_edit_drift_ps more at both
+# corners, so that the links that stay leave room for it.
+set eco_copy_edit_drift_ps 10.0
+proc net_pin_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+proc chain_edited {pin copy} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    if {![dict exists $::original_nets [$net getName]]
+        || [dict get $::original_nets [$net getName]] ne [net_pin_signature $net]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${copy}_* [[$driver getInst] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc drifted {offsets} {
+  return [lmap offset $offsets {expr {$offset + $::eco_copy_edit_drift_ps}}]
+}
+
 set link_estimate {17.0 9.0}
 set port_report {}
 dict for {copy entry} $copy_pins {
   lassign $entry pin partition
   set offsets [copy_offsets $pin $partition]
   set found $offsets
+  if {[chain_edited $pin $copy]} {
+    set offsets [drifted $offsets]
+  }
   set action {}
   set clock_iterm [sta::sta_to_db_pin $pin]
   while {1} {
@@ -293,7 +407,7 @@ dict for {copy entry} $copy_pins {
     set location [$link getLocation]
     set orient [$link getOrient]
     remove_clock_link $link
-    set after [copy_offsets $pin $partition]
+    set after [drifted [copy_offsets $pin $partition]]
     if {[offset_cost $after] >= [offset_cost $offsets] - $cts_balance_tolerance_ps} {
       insert_clock_buffer [$clock_iterm getNet] [list $clock_iterm] $master $name $location
       set restored [$block findInst ${name}_buffer]

@@ -70,6 +70,9 @@ set cts_sram_advance_ps 20
 # buffer beside it (FAR CLOCK SINKS): the release run's tree left 11 such
 # pins over 50 um, the farthest 141.8 um from its driver.
 set cts_max_sink_reach_um 50
+# A partition's feed longer than this gets repeaters, each segment at most
+# this long, as the tree builder spaces its own buffers (PARTITION FEEDS).
+set cts_partition_feed_span_um 60
 # The tree's CLOCK NET SPAN step stays off here: with a limit of 70 um the
 # routed top's extracted hold miss fell from -42.3 to -22.1 ps, but the
 # hold buffers that its global-route estimates called for took sign-off's
