@@ -410,13 +410,122 @@ if {[info exists cts_max_sink_reach_um]} {
 # the tree's estimates of such a wire miss its routed delay by tens of ps.
 # Where cts_partition_feed_span_um is set, a partition's feed longer than
 # that gets a buffer of its own beside the feed's driver and repeaters
-# along the way to the partition's clock buffer, each segment at most that
-# long, so that its delay lies in buffers like the registers' own. The
+# along a path to the partition's clock buffer that keeps off the blocks
+# where it can, each segment at most that long, so that its delay lies in
+# buffers like the registers' own. The
 # feed's cells are named after the partition (NAME_feed_N_buffer) and
 # serve it alone: no register group or clock gate takes its feed from them.
 proc is_partition {name} {
   set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
   return [expr {[info exists ::partitions] && [lsearch -exact $::partitions $master] >= 0}]
+}
+
+# The feed's path runs along x and y with at most four bends, through the
+# lines just outside the blocks' halos, so that it can take the channels
+# between the partitions. Repeaters stand on free rows only, so the path
+# with the shortest stretch over blocks (with their halos) is taken, the
+# shortest among those whose stretches all lie within 80% of the span.
+# Returns the path's corners and its length.
+proc feed_path {dx dy bx by span} {
+  global block_boxes
+  # Free lines just outside each block and its halo, and the ends' own.
+  set unit [ord::microns_to_dbu 1.0]
+  set xs [list $dx $bx]
+  set ys [list $dy $by]
+  foreach box $block_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs [expr {$x0 - $unit}] [expr {$x1 + $unit}]
+    lappend ys [expr {$y0 - $unit}] [expr {$y1 + $unit}]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set candidates [list [list [list $dx $dy] [list $bx $dy] [list $bx $by]] \
+                       [list [list $dx $dy] [list $dx $by] [list $bx $by]]]
+  foreach x $xs {
+    lappend candidates [list [list $dx $dy] [list $x $dy] [list $x $by] [list $bx $by]]
+    foreach y $ys {
+      lappend candidates [list [list $dx $dy] [list $x $dy] [list $x $y] [list $bx $y] [list $bx $by]]
+      lappend candidates [list [list $dx $dy] [list $dx $y] [list $x $y] [list $x $by] [list $bx $by]]
+    }
+  }
+  foreach y $ys {
+    lappend candidates [list [list $dx $dy] [list $dx $y] [list $bx $y] [list $bx $by]]
+  }
+  set best ""
+  foreach path $candidates {
+    set length 0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+      set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    if {$best ne "" && [lindex $best 0] == 0 && $length >= [lindex $best 1]} continue
+    set blocked [longest_blocked $path]
+    set fits [expr {$blocked <= $span * 4 / 5 ? 0 : 1}]
+    set key [list $fits [expr {$fits ? $blocked : $length}]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best 0]
+        || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 2])} {
+      set best [list [lindex $key 0] $length [lindex $key 1] $path]
+    }
+  }
+  return [list [lindex $best 3] [lindex $best 1]]
+}
+
+# The point at a distance along a path of corners.
+proc path_point {path distance} {
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $piece} {
+      if {$x1 != $x0} {
+        return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
+      }
+      return [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+    }
+    set distance [expr {$distance - $piece}]
+  }
+  return [lindex $path end]
+}
+
+# The longest stretch of a path over blocks, sampled every micron.
+proc longest_blocked {path} {
+  global block_boxes
+  set unit [ord::microns_to_dbu 1.0]
+  set length 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set run 0
+  set longest 0
+  for {set at 0} {$at <= $length} {incr at $unit} {
+    if {[inside_box {*}[path_point $path $at] $block_boxes]} {
+      incr run $unit
+      set longest [expr {max($longest, $run)}]
+    } else {
+      set run 0
+    }
+  }
+  return $longest
+}
+
+# Repeater points along the path at equal steps of at most the span, each
+# moved back along the path to the nearest free point where it falls on a
+# block.
+proc feed_points {path length span} {
+  global block_boxes
+  set unit [ord::microns_to_dbu 1.0]
+  set segments [expr {int(ceil(double($length) / $span))}]
+  set points {}
+  set last 0
+  for {set step 1} {$step < $segments} {incr step} {
+    set at [expr {$length * $step / $segments}]
+    while {$at > $last && [inside_box {*}[path_point $path $at] $block_boxes]} {
+      incr at [expr {-$unit}]
+    }
+    if {$at <= $last} continue
+    lappend points [path_point $path $at]
+    set last $at
+  }
+  return $points
 }
 
 proc repeat_partition_feed {name} {
@@ -443,23 +552,19 @@ proc repeat_partition_feed {name} {
     return
   }
   set master [[ord::get_db] findMaster $cts_root_buffer]
-  set segments [expr {int(ceil(double($distance) / $span))}]
+  lassign [feed_path $dx $dy $bx $by $span] path length
+  set points [feed_points $path $length $span]
+  set segments [expr {[llength $points] + 1}]
   set point [free_point $dx $dy [$master getWidth]]
   set net [insert_clock_buffer $net [list $input] $cts_root_buffer ${name}_feed $point]
-  # Repeaters on the way from the driver to the clock buffer, along x first
-  # and then along y, at equal steps.
-  for {set step 1} {$step < $segments} {incr step} {
-    set reach [expr {$distance * $step / $segments}]
-    set along_x [expr {min(abs($bx - $dx), $reach)}]
-    set px [expr {$dx + ($bx >= $dx ? $along_x : -$along_x)}]
-    set rest [expr {$reach - $along_x}]
-    set py [expr {$dy + ($by >= $dy ? $rest : -$rest)}]
-    set point [free_point $px $py [$master getWidth]]
+  set step 0
+  foreach point $points {
+    set point [free_point {*}$point [$master getWidth]]
     if {$point eq ""} continue
-    set net [insert_clock_buffer $net [list $input] $cts_root_buffer ${name}_feed_${step} $point]
+    set net [insert_clock_buffer $net [list $input] $cts_root_buffer ${name}_feed_[incr step] $point]
   }
-  utl::info FLW 129 [format "%s: feed of %.0f um from %s in %d segments" $name [ord::dbu_to_microns $distance] \
-    [[$driver getInst] getName] $segments]
+  utl::info FLW 129 [format "%s: feed of %.0f um from %s, %.0f um along its path, in %d segments" $name \
+    [ord::dbu_to_microns $distance] [[$driver getInst] getName] [ord::dbu_to_microns $length] $segments]
 }
 
 # The feed's own cells come out again before a partition moves to another

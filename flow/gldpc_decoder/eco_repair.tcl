@@ -256,18 +256,15 @@ utl::info FLW 102 "[dict size $resized] clock drivers one size larger for slew f
 # PARTITION PORT REGISTERS
 # The balance step brings each copy's clock pin to the mean register arrival
 # less the partition's insertion delay. A partition's port registers sit
-# 22 ps (check_proc) and 32 ps (symbol_store) above that insertion delay at
-# SS, and the top's registers that face the partitions 11 ps below the mean,
-# so in the second release run the copies' port registers arrived 30.5 to
-# 38.0 ps after the facing registers, against the plan's 30 ps. Each copy's
-# chain is therefore judged again against the facing registers, at SS (late
-# arrivals) and FF (early ones), with the partition's port register latency
-# from its own final report, and loses the links nearest its pin, or gains
-# balance links, while that lowers the larger of the two offsets by more
-# than the tree's tolerance. On a copy of that run's route stage each copy
-# lost one link (30 to 43 ps), and the copies then lay 5.1 to 25.0 ps from
-# the facing registers, with sign-off's setup at +2.5 ps and hold at
-# +2.4 ps (runs/top_port_register_offset.rst).
+# above that insertion delay (by about 22 ps at check_proc and 32 ps at the
+# store, at SS), and the top's registers that face the partitions below the
+# mean, so the copies' port registers can lie 30 ps or more after the
+# facing registers, which check_targets holds to 30 ps at SS and FF. Each
+# copy's chain is therefore judged again against the facing registers, at
+# SS (late arrivals) and FF (early ones), with the partition's port
+# register latency from its own final report, and loses the links nearest
+# its pin, or gains balance links, while that lowers the larger of the two
+# offsets by more than the tree's tolerance (runs/top_port_register_offset.rst).
 proc facing_registers {iterm} {
   set backward [$iterm isInputSignal]
   set found {}
