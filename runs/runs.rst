@@ -138,6 +138,13 @@ gldpc_decoder   eco         +18.7       0            -7.6       -         0     
 gldpc_decoder   finish      +18.7       0            -7.6       0         0      2,154      release_run_9.rst
 check_proc      eco_b       +5.2        0            +2.1       -         0      3,244      release_run_9.rst
 gldpc_decoder   eco_b       +20.6       0            -5.6       -         0      2,190      release_run_9.rst
+symbol_store    eco         -6.3        -111         +2.2       -         0      3,330      release_run_10.rst
+check_proc      finish      +5.5        0            +2.0       0         0      3,243      release_run_10.rst
+symbol_store    finish      -5.9        -101         +2.2       0         0      3,330      release_run_10.rst
+gldpc_decoder   eco         +25.6       0            +3.2       -         0      2,101      release_run_10.rst
+gldpc_decoder   finish      +23.9       0            +3.2       0         0      2,101      release_run_10.rst
+check_proc      eco_b       +5.1        0            +2.1       -         0      3,244      release_run_10.rst
+gldpc_decoder   eco_b       +23.2       0            -0.0       -         0      2,137      release_run_10.rst
 ==============  ==========  ==========  ===========  =========  ========  =====  =========  ==========================
 
 The top's placement rows rest on the partitions' placed views, whose clock
